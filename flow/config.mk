@@ -76,7 +76,7 @@ RESET_SYNCS := u_core_reset u_lite_reset
 RAIL_WIDTH := 0.018
 M5_STRAP := 0.12 0.072 5.4 0.3
 M6_STRAP := 0.288 0.096 5.4 0.513
-M7_STRAP := 0.544 1.756 4.6 1.0
+M7_STRAP := 0.544 1.056 3.2 1.0
 MACRO_M5_STRAP := 0.12 0.072 2.16 0.54
 M6_M7_CUT_PITCH := 0.078
 
@@ -97,6 +97,8 @@ PORT_REGISTER_WINDOW_PS := 20
 PORT_REGISTER_REACH_UM := 40
 # A macro clock pin further than this from its feed point gets its buffer beside it.
 MACRO_CLOCK_REACH_UM := 40
+# Longest clock wire that a port buffer's input may take before it is split
+CLOCK_REPEATER_UM := 50
 
 # Targets of the tree: its OCV share of a path, a tenth of the insertion,
 # stays within 5% of the period, and register skew within 10%.

@@ -254,9 +254,9 @@ estimate_parasitics -placement
 
 # Port registers still late, onto buffers of their own
 # Their leaves hang on long wires at the strip's west end. Each group of late
-# registers on one leaf gets a buffer at the leaf's parent, fed one level
-# above it, which skips two buffers and drives the wire itself. Hung higher
-# without a buffer, that wire would slow every branch of the net it joins.
+# registers on one leaf gets a buffer beside it, fed one level above the leaf,
+# which skips two buffers. Hung higher without a buffer, the registers' wire
+# would slow every branch of the net it joins.
 set offsets [port_offsets $port_registers]
 set groups {}
 dict for {inst offset} $offsets {
@@ -272,7 +272,7 @@ dict for {leaf clock_pins} $groups {
     if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
         continue
     }
-    set buffer [add_clock_buffer clkbuf_port_$index [$parent getLocation] [[$parent findITerm A] getNet] $clock_pins]
+    set buffer [add_clock_buffer clkbuf_port_$index [centre $clock_pins] [[$parent findITerm A] getNet] $clock_pins]
     dict set port_buffers $buffer $leaf
     incr index
 }
@@ -281,8 +281,7 @@ estimate_parasitics -placement
 
 # Port buffers that are still late move one level up, twice at most, and a port
 # buffer that made its registers early by more than the window feeds from its
-# old leaf's input instead. Each moved buffer goes to its new driver, so the
-# wire stays on its own output.
+# old leaf's input instead. The buffers stay beside their registers.
 proc lift {buffer} {
     set input [$buffer findITerm A]
     set driver [driver_inst [$input getNet]]
@@ -292,7 +291,6 @@ proc lift {buffer} {
     set net [[$driver findITerm A] getNet]
     $input disconnect
     $input connect $net
-    $buffer setLocation {*}[$driver getLocation]
     return 1
 }
 
@@ -327,12 +325,35 @@ dict for {buffer leaf} $port_buffers {
         set input [$buffer findITerm A]
         $input disconnect
         $input connect [[$leaf findITerm A] getNet]
-        $buffer setLocation {*}[[driver_inst [$input getNet]] getLocation]
         incr lowered
     }
 }
-estimate_parasitics -placement
 puts "port registers: [dict size $port_buffers] buffers of their own, $lifted moves a level up, $lowered a level down"
+
+# Repeaters on long port-buffer inputs
+# A buffer left at its driver drove 130 um of wire to its registers at the west
+# end, with a clock slew of 220 ps against the 60 ps allowed. The wire is now
+# on the buffer's input, and one longer than the repeater distance is split
+# evenly by buffers along the way.
+set step [expr {$::env(CLOCK_REPEATER_UM) * [$block getDbUnitsPerMicron]}]
+set repeaters 0
+dict for {buffer leaf} $port_buffers {
+    set input [$buffer findITerm A]
+    lassign [$buffer getLocation] x y
+    lassign [[driver_inst [$input getNet]] getLocation] driver_x driver_y
+    set pieces [expr {int(ceil(double(abs($driver_x - $x) + abs($driver_y - $y)) / $step))}]
+    set sink $input
+    for {set piece 1} {$piece < $pieces} {incr piece} {
+        set fraction [expr {double($piece) / $pieces}]
+        set location [list [expr {int($x + ($driver_x - $x) * $fraction)}] [expr {int($y + ($driver_y - $y) * $fraction)}]]
+        set repeater [add_clock_buffer clkbuf_port_repeater_$repeaters $location [$sink getNet] [list $sink]]
+        set sink [$repeater findITerm A]
+        incr repeaters
+    }
+}
+global_connect
+estimate_parasitics -placement
+puts "port registers: $repeaters repeaters on port-buffer inputs"
 
 set offsets [port_offsets $port_registers]
 set low 0.0

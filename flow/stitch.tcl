@@ -92,16 +92,22 @@ if {$core_chains < 1 || $core_count > $core_chains * $length_max} {
     error "stitch: $core_count core and $lite_count lite flops do not fit $chain_count chains of $length_max"
 }
 
-# Order: bands of equal count from south to north, each run west to east,
-# so that every chain ends near its scan output on the east edge.
+# Order: bands of equal count from south to north. Each band runs west along
+# its southern half and back east along its northern half, so that a chain
+# starts and ends near its scan ports on the east edge. Run west to east only,
+# the scan input crossed the strip to the chain's first flop and missed the
+# input budget in functional mode.
 proc bands {entries chains} {
     set entries [lsort -integer -index 2 $entries]
     set size [expr {([llength $entries] + $chains - 1) / $chains}]
     set ordered {}
     for {set start 0} {$start < [llength $entries]} {incr start $size} {
-        set band [lsort -integer -index 1 [lrange $entries $start [expr {$start + $size - 1}]]]
+        set band [lrange $entries $start [expr {$start + $size - 1}]]
+        set half [expr {[llength $band] / 2}]
+        set outward [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+        set back [lsort -integer -index 1 [lrange $band $half end]]
         set chain {}
-        foreach entry $band {
+        foreach entry [concat $outward $back] {
             lappend chain [lindex $entry 0]
         }
         lappend ordered $chain

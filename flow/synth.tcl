@@ -43,15 +43,26 @@ hierarchy -check -top $::env(DESIGN)
 # Macros and clock gates
 setattr -set keep 1 t:fakeram_256x128 t:fakeregfile_128x64 t:ICG*
 
+# Registers as written
+# Every RTL register is kept under its own name, so that the netlist can be
+# proved against the RTL register by register. FSM recoding would rename state
+# registers, and merging equal registers would leave RTL registers without a
+# partner. Keep is taken off before the flops are mapped, so that registers
+# without a load are still removed.
+yosys proc
+setattr -set keep 1 t:\$*dff*
+
 # Generic synthesis
 # Adders keep Yosys's generic map (no full-adder cells), with Kogge-Stone carries.
-synth -top $::env(DESIGN) -flatten -run :fine
+synth -top $::env(DESIGN) -flatten -nofsm -run :fine
 synth -top $::env(DESIGN) -run fine:check -noabc -extra-map $::env(LCU_MAP)
 opt -purge
 
 # Flop names
 splitnets
 yosys rename -wire t:\$_*DFF*
+setattr -unset keep t:\$_*DFF*
+opt_clean -purge
 
 # Flops
 dfflibmap -liberty $seq_lib {*}$dont_use
