@@ -333,7 +333,7 @@ signoff-checks:
 	    if $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1; then \
 	        result=PASS; \
 	    elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then \
-	        result="FAIL (pending)"; \
+	        result="OPEN"; \
 	    else \
 	        result=FAIL; \
 	    fi; \
