@@ -48,6 +48,8 @@ FEEDTHROUGH_BUFFER := BUFx2_ASAP7_75t_L A Y
 # Floorplan
 UTILIZATION := 48
 ASPECT := 4.5
+# Die outline fixed at RTL freeze (um)
+DIE_SIZE := 520.722 119.070
 CORE_MARGIN := 2.16
 SITE := asap7sc7p5t
 MACRO_SOUTH_SPACE := 6.48

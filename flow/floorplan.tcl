@@ -28,23 +28,14 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core is sized for the cells and macros at the target utilization, then
-# rounded to whole rows and sites. The margin is a multiple of the row height
-# and of the M4 pitch, so rows and macro pins share one grid.
-foreach lib [[ord::get_db] getLibs] {
-    set site [$lib findSite $::env(SITE)]
-    if {$site ne "NULL"} {
-        break
-    }
-}
-set site_width [ord::dbu_to_microns [$site getWidth]]
-set row_height [ord::dbu_to_microns [$site getHeight]]
-set core_target [expr {($cell_area + $macro_area) / ($::env(UTILIZATION) / 100.0)}]
-set core_height [expr {$row_height * round(sqrt($core_target / $::env(ASPECT)) / $row_height)}]
-set core_width [expr {$site_width * round($::env(ASPECT) * $core_height / $site_width)}]
+# The outline is the one fixed at RTL freeze, when the core was sized for the
+# cells and macros at the target utilization and rounded to whole rows and
+# sites. The margin is a multiple of the row height and of the M4 pitch, so
+# rows and macro pins share one grid.
+lassign $::env(DIE_SIZE) die_width die_height
 set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 initialize_floorplan -site $::env(SITE) \
