@@ -32,6 +32,14 @@ foreach inst [$block getInsts] {
 # cells and macros at the target utilization and rounded to whole rows and
 # sites. The margin is a multiple of the row height and of the M4 pitch, so
 # rows and macro pins share one grid.
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(SITE)]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
 lassign $::env(DIE_SIZE) die_width die_height
 set margin $::env(CORE_MARGIN)
 set core_width [expr {$die_width - 2 * $margin}]
