@@ -45,7 +45,19 @@ misses::
     fail macros 1265 of 1682 macro inputs differ from the RTL
 
 The worst setup path at SS runs from a tracker entry's data register to the
-NACK event register (-41.5 ps). The hold misses are mostly inside the
+NACK event register (-41.5 ps). Its launch clock comes through the entry's
+clock gate and three more buffers, so its leaf switches 100 ps after the
+capturing register's leaf (0.503 against 0.403 ns). Gated branches that run
+late are where the register skew of 122 ps comes from::
+
+    0.4219 ^ clkbuf_2_1_0_u_tracker.g_entry[2].u_entry.entry_clk/Y (BUFx8_ASAP7_75t_L)
+    0.5026 ^ clkbuf_leaf_13_u_tracker.g_entry[2].u_entry.entry_clk/Y (BUFx12_ASAP7_75t_L)
+    0.6544 ^ u_tracker.entry_data[688]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    1.0549 ^ _167595_/Y (AND5x1_ASAP7_75t_SL)
+    1.3023 v event_nack$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+    1.3072 ^ clkbuf_leaf_191_clk_regs/Y (capture, one period later)
+    1.2607   data required time
+    -0.0415  slack (VIOLATED) The hold misses are mostly inside the
 tracker, where the allocation one-hot reaches each entry's in-flight count.
 The clock slew limit now holds everywhere, and only two port registers lie
 outside the window about the mean.
