@@ -165,7 +165,7 @@ ci-place:
 
 clean:
 	rm -rf build/kit build/synth build/floorplan build/scan build/pdn build/place build/cts build/route \
-	    build/detail build/final build/gds \
+	    build/detail build/eco build/final build/gds \
 	    build/flow/*.stamp build/flow/fault
 
 FORCE:
@@ -236,19 +236,22 @@ route_settings := $(library_settings) SDC_FUNC SETUP_MARGIN_PS HOLD_CELLS HOLD_M
     ROUTE_LAYER_ADJUSTMENTS CLOCK_ROUTING_LAYERS
 detail_settings := $(library_settings) SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     DETAIL_ROUTE_ITERATIONS
+eco_settings := $(route_settings) DETAIL_ROUTE_ITERATIONS ECO_HOLD_MARGIN_PS PORT_BUFFER
 final_settings := $(library_settings) SDC_FUNC FILL_CELLS
 gds_settings := DESIGN TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS GDS_EMPTY
-export $(sort $(route_settings) $(detail_settings) $(final_settings) $(gds_settings))
+export $(sort $(route_settings) $(detail_settings) $(eco_settings) $(final_settings) $(gds_settings))
 
 ROUTE_DB := build/route/$(DESIGN).odb
 DETAIL_DB := build/detail/$(DESIGN).odb
+ECO_DB := build/eco/$(DESIGN).odb
 FINAL_DB := build/final/$(DESIGN).odb
 FINAL_FILES := $(FINAL_DB) build/final/$(DESIGN).def build/final/$(DESIGN).v
 GDS := build/final/$(DESIGN).gds
 
-.PHONY: route detail final gds
+.PHONY: route detail eco final gds
 route: $(ROUTE_DB)
 detail: $(DETAIL_DB)
+eco: $(ECO_DB)
 final: $(FINAL_FILES)
 gds: $(GDS)
 
@@ -267,6 +270,37 @@ $(DETAIL_DB): build/flow/detail.stamp
 	$(call stage,$(OPENROAD) flow/detail_route.tcl)
 $(DETAIL_DB): export STAGE_DIR := build/detail
 $(DETAIL_DB): export INPUT_DB := $(ROUTE_DB)
+
+# ECO on the routed database, one corner a session, then routing
+# Not yet part of the chain to the final database: its routing step does not
+# converge (see the run record eco-1).
+ECO_SS_DB := build/eco/ss/$(DESIGN).odb
+ECO_FF_DB := build/eco/ff/$(DESIGN).odb
+
+build/flow/eco_ss.stamp: $(DETAIL_DB) FORCE
+	@$(STAMP) $@ $(DETAIL_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
+$(ECO_SS_DB): build/flow/eco_ss.stamp
+	$(call stage,$(OPENROAD) flow/eco.tcl)
+$(ECO_SS_DB): export STAGE_DIR := build/eco/ss
+$(ECO_SS_DB): export INPUT_DB := $(DETAIL_DB)
+$(ECO_SS_DB): export ECO_STEP := ss
+
+build/flow/eco_ff.stamp: $(ECO_SS_DB) FORCE
+	@$(STAMP) $@ $(ECO_SS_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
+$(ECO_FF_DB): build/flow/eco_ff.stamp
+	$(call stage,$(OPENROAD) flow/eco.tcl)
+$(ECO_FF_DB): export STAGE_DIR := build/eco/ff
+$(ECO_FF_DB): export INPUT_DB := $(ECO_SS_DB)
+$(ECO_FF_DB): export ECO_STEP := ff
+
+build/flow/eco.stamp: $(ECO_FF_DB) FORCE
+	@$(STAMP) $@ $(ECO_FF_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
+$(ECO_DB): build/flow/eco.stamp
+	$(call stage,$(OPENROAD) flow/eco.tcl)
+	@cp $(STAGE_DIR)/$(DESIGN).odb $@
+$(ECO_DB): export STAGE_DIR := build/eco/route
+$(ECO_DB): export INPUT_DB := $(ECO_FF_DB)
+$(ECO_DB): export ECO_STEP := route
 
 # Fill, final database, DEF and netlist
 build/flow/final.stamp: $(DETAIL_DB) FORCE

@@ -121,6 +121,10 @@ CLOCK_ROUTING_LAYERS := M5-M7
 # Detailed routing
 DETAIL_ROUTE_ITERATIONS := 64
 
+# ECO: hold margin on the extracted wires
+ECO_HOLD_MARGIN_PS := 5
+PORT_BUFFER := BUFx4_ASAP7_75t_L
+
 # Final
 # Decap after routing can break spacing to the wires: plain fillers only, one
 # set for each threshold flavour, since the placer fills each implant apart.

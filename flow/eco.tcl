@@ -1,0 +1,254 @@
+# ECO on the routed database, one corner a session: slew, setup and hold at
+# SS, then hold at FF, then the changed nets are routed again
+
+suppress_message STA 1111
+suppress_message STA 1140
+
+set step $::env(ECO_STEP)
+read_db $::env(INPUT_DB)
+# With both corners loaded, the lite clock's latency at FF is read on the slow
+# corner's delays, and the repair chased hold misses of 130 ps on the register
+# port that neither corner has.
+set ::env(CORNERS) [expr {$step eq "route" ? "ss" : $step}]
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source_platform $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set out $::env(STAGE_DIR)
+set block [ord::get_db_block]
+
+proc report_slack {file label} {
+    set report [open $file a]
+    puts $report [format "%s: setup %.1f ps, tns %.1f ps, hold %.1f ps, tns %.1f ps" $label \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    close $report
+}
+
+if {$step eq "route"} {
+    # Routing of the changed nets
+    # The repair sessions left the nets that they changed without wires. Each
+    # is touched between the start and the end of the incremental global
+    # route, so that it gets guides, and the detailed router then routes it.
+    # A cell beside a changed one can lose its pin access in the router
+    # (DRT-1231 on an untouched scan enable), so the signal nets of every cell
+    # in a changed cell's row within two sites of it are routed again too.
+    set changed_insts {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            dict set changed_insts [$iterm getInst] 1
+        }
+    }
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isCore]} {
+            set box [$inst getBBox]
+            dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+        }
+    }
+    set reach [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
+    set neighbours 0
+    dict for {y cells} $rows {
+        set cells [lsort -integer -index 0 $cells]
+        set count [llength $cells]
+        for {set index 0} {$index < $count} {incr index} {
+            lassign [lindex $cells $index] x0 x1 inst
+            if {![dict exists $changed_insts $inst]} {
+                continue
+            }
+            foreach other [list [expr {$index - 1}] [expr {$index + 1}]] {
+                if {$other < 0 || $other >= $count} {
+                    continue
+                }
+                lassign [lindex $cells $other] ox0 ox1 neighbour
+                if {$ox0 > $x1 + $reach || $ox1 < $x0 - $reach} {
+                    continue
+                }
+                foreach iterm [$neighbour getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+                        continue
+                    }
+                    set wire [$net getWire]
+                    if {$wire ne "NULL"} {
+                        odb::dbWire_destroy $wire
+                        incr neighbours
+                    }
+                }
+            }
+        }
+    }
+    puts "eco: [dict size $changed_insts] changed cells, $neighbours nets of their neighbours routed again"
+
+    global_route -start_incremental
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+        incr touched
+    }
+    puts "eco: $touched nets routed again"
+    global_route -end_incremental -congestion_report_file $out/congestion.rpt
+    detailed_route \
+        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+        -output_drc $out/drc.rpt \
+        -verbose 1
+    global_connect
+    write_db $out/$::env(DESIGN).odb
+
+    set violations [detailed_route_num_drvs]
+    puts "router violations: $violations"
+    set report [open $out/violations.rpt w]
+    puts $report "router violations: $violations"
+    puts $report "nets routed again: $touched"
+    close $report
+    return
+}
+
+# Parasitics of the routed wires
+# Nets that an earlier session changed have no wires yet and read as ideal.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/routed.spef
+read_spef $out/routed.spef
+file delete $out/slack.rpt
+report_slack $out/slack.rpt before
+
+# Each net's pins and their cells' places, to find the nets to route again
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+
+set before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before [$net getName] [net_signature $net]
+    }
+}
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Port buffers
+# A port whose net reaches logic other than a buffer gets a buffer of its own
+# beside its pin, so that every port that switches meets a buffer.
+if {$step eq "ss"} {
+    set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+    set port_buffers 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+            continue
+        }
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} {
+            continue
+        }
+        set name "port_buffer_$port_buffers"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+        set inner [odb::dbNet_create $block "${name}_net"]
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            $bterm disconnect
+            $bterm connect $inner
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        }
+        incr port_buffers
+    }
+    puts "eco: $port_buffers port buffers"
+}
+
+# Repair
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+if {$step eq "ss"} {
+    repair_design
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_buffer_removal
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+report_slack $out/slack.rpt repaired
+
+# Legalize only what changed
+# Cells that kept their place and size are locked, so that the placer only
+# moves new and resized cells into the free sites beside them.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+# New cells keep a site free on each side, so that their neighbours keep
+# their pin access.
+set fresh {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] && [regexp {^[A-Za-z0-9_]+$} $name]} {
+        lappend fresh $name
+    }
+}
+if {[llength $fresh]} {
+    set_placement_padding -instances [get_cells $fresh] -left 1 -right 1
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets whose pins changed or moved lose their wires.
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr changed
+}
+puts "eco: $changed nets changed at $step"
+global_connect
+write_db $out/$::env(DESIGN).odb

@@ -53,7 +53,10 @@ or a failing test.
 
 Open, with figures in `signoff/pending`:
 
-- Setup and hold misses after routing. There is no ECO stage yet.
+- Setup and hold misses after routing. `make eco` repairs the routed
+  database one corner a session and closed setup and hold at SS and FF on
+  extracted wires in run eco-1, but its routing of the changes does not yet
+  converge, so `make signoff` does not run it.
 - IR drop of 4.2 to 4.8% against 2.5%, worst at the west end's register
   files. Sign-off adds the limit file's macro power to each macro's Liberty
   power, so it analyses 70 mW of macros where the specification states
