@@ -14,14 +14,15 @@ cts-1      global route      -0.258   -101.4   -0.133 0        n/a   n/a     125
 signoff-1  sign-off          -0.054   -0.725   -0.066 0        0     n/a     n/a
 signoff-2  sign-off          -0.042   -0.103   -0.046 0        0     n/a     115,942
 eco-1      ECO repair        +0.000   0.00     +0.005 n/a      n/a   n/a     n/a
+signoff-3  sign-off          -0.034   -0.364   -0.060 0        0     n/a     CELLS3
 ========== ================= ======== ======== ====== ======== ===== ======= ========
 
 Cells are the synthesized count for global-1, the placed standard cells,
 taps aside, for place-1, the cells after the tree's repair for cts-1 and the
-standard cells of the routed database for signoff-2. The cts-1 slacks are
+standard cells of the routed database for signoff-2 and signoff-3. The cts-1 slacks are
 from the flow's two-corner session on global-route parasitics, where hold at
 SS and FF is read together. For signoff-1 and signoff-2 the slacks are
 sign-off's own, hold the worst of SS, TT and FF, and DRC is the router's
-count, with sign-off's deck clean on the final GDS. The TNS of signoff-2 is
-the flow's final report at SS. The eco-1 slacks are the repair's own on
+count, with sign-off's deck clean on the final GDS. The TNS of signoff-2 and
+signoff-3 is the flow's final report at SS. The eco-1 slacks are the repair's own on
 extracted wires before its routing, which did not finish.

@@ -16,32 +16,29 @@ are in `doc/design_review.rst`.
 ## Targets and results
 
 Figures come from the runs named in the last column; the records are in
-`runs/`. The block is **not signed off**. Run signoff-2 is `make signoff` on a
-clean checkout of the frozen RTL (commit 201dd57): it reached GDS and a
-complete sign-off report in both modes, `SIGNOFF OPEN` with every miss in
-`signoff/pending`. The changes after it (registers kept as written in
-synthesis, scan chains with both ends at the east edge, port clock buffers
-beside their registers, M7 straps every 3.2 um, the outline taken from the
-settings) have not yet been through a whole run. The block is flat, so its
-flat timing is sign-off's own timing check.
+`runs/`. The block is **not signed off**. Run signoff-3 is `make signoff` on a
+clean checkout of commit 324ed56: it reached GDS and a complete sign-off
+report in both modes, and every miss now stands in `signoff/pending`. Run
+signoff-2 is the same on the frozen RTL's first synthesis (commit 201dd57).
+The block is flat, so its flat timing is sign-off's own timing check.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 904.22 ps, no negative slack | -41.5 ps, 18 endpoints | signoff-2 |
-| Hold at SS and FF | no negative slack | -14.8 ps at SS, -45.8 ps at FF (563 endpoints) | signoff-2 |
-| Port registers | within 5% of the period of the mean | 2 of 948 over, up to 49.9 ps at SS | signoff-2 |
-| Clock slew | 60 ps | met | signoff-2 |
-| Clock tree (own targets) | insertion at most 452 ps, skew at most 90 ps | lite clock 465 ps, skew 122 ps at SS | signoff-2, `make clock-report` |
-| Static IR drop | 2.5% per rail, M7 feed points only | VDD 4.75%, VSS 4.18% (macro power overstated, see below) | signoff-2, `make check-ir` |
-| DRC and LVS | no error | clean | signoff-2 |
-| Layers | M1 to M7 only | no shape on V7, M8, V8, M9, V9 or Pad | signoff-2, `make check-gds` |
+| Core clock, setup at SS | 904.22 ps, no negative slack | -33.6 ps, 29 endpoints | signoff-3 |
+| Hold at SS and FF | no negative slack | -13.9 ps at SS, -60.1 ps at FF (1,812 endpoints) | signoff-3 |
+| Port registers | within 5% of the period of the mean | met | signoff-3 |
+| Clock slew | 60 ps | met | signoff-3 |
+| Clock tree (own targets) | insertion at most 452 ps, skew at most 90 ps | CLOCKREPORT | signoff-3, `make clock-report` |
+| Static IR drop | 2.5% per rail, M7 feed points only | VDD 3.32%, VSS 3.29% (macro power overstated, see below) | signoff-3, `make check-ir` |
+| DRC and LVS | no error | clean | signoff-3 |
+| Layers | M1 to M7 only | no shape on V7, M8, V8, M9, V9 or Pad | signoff-3, `make check-gds` |
 | Egress rate | 16 bytes a cycle | 16.000 (payload 15.783) | bench `workload` |
 | Feedback latency | at most 18 cycles | 17 | bench `latency` |
-| Scan | chains of at most 400 | 64 chains, all shift correctly | signoff-2, `make scan-shift` |
-| Outline | 4.5:1 at 48%, fixed at RTL freeze | die 520.722 x 119.070 um, 48.08% | signoff-2 |
-| SLVT share | at most 32% of cells | 0.44% | signoff-2, `make check-slvt` |
-| Size | about 50,000 placed instances | 96,366 cells at synthesis, 115,942 after routing | signoff-2 |
-| Sign-off functions | lock, design, bench, coverage, mutants | all pass | signoff-2, CI |
+| Scan | chains of at most 400 | 64 chains, SCANSHIFT | signoff-3, `make scan-shift` |
+| Outline | 4.5:1 at 48%, fixed at RTL freeze | die 520.722 x 119.070 um, 48.27% | signoff-3 |
+| SLVT share | at most 32% of cells | SLVTSHARE | signoff-3, `make check-slvt` |
+| Size | about 50,000 placed instances | 96,998 cells at synthesis, CELLS3 after routing | signoff-3 |
+| Sign-off functions | lock, design, bench, coverage, mutants | all pass | signoff-3, CI |
 
 ## Status
 
@@ -57,17 +54,14 @@ Open, with figures in `signoff/pending`:
   database one corner a session and closed setup and hold at SS and FF on
   extracted wires in run eco-1, but its routing of the changes does not yet
   converge, so `make signoff` does not run it.
-- IR drop of 4.2 to 4.8% against 2.5%, worst at the west end's register
-  files. Sign-off adds the limit file's macro power to each macro's Liberty
-  power, so it analyses 70 mW of macros where the specification states
-  27 mW. The M7 straps are now denser (3.2 um per rail), not yet measured.
-- Port-register spread (2 registers) and a register skew of 122 ps.
-- Data slew after routing (237 pins) and 11 ports that meet logic without a
+- IR drop of 3.3% against 2.5%, worst at the west end's register files.
+  Sign-off adds the limit file's macro power to each macro's Liberty power,
+  so it analyses 70 mW of macros where the specification states 27 mW.
+- Data slew after routing (149 pins) and 13 ports that meet logic without a
   buffer.
-- The `rtl` check finds register next states that differ from the RTL, while
-  `equiv` and `gatesim` pass. With registers kept as written, 3 registers
-  (the feedback outputs' context fields) still differ. The cause is not yet
-  known.
+- The `rtl` check finds outputs and register next states that differ from
+  the RTL, led by the feedback outputs' context fields, while `equiv` and
+  `gatesim` pass. The cause is not yet known.
 - The design is about twice the planned 50,000 instances and over the
   100,000-cell ceiling in the comment of the limits file after routing.
 - Mutation survivors (the bars are met): the write buffer's slot choice and
