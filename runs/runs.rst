@@ -14,7 +14,7 @@ cts-1      global route      -0.258   -101.4   -0.133 0        n/a   n/a     125
 signoff-1  sign-off          -0.054   -0.725   -0.066 0        0     n/a     n/a
 signoff-2  sign-off          -0.042   -0.103   -0.046 0        0     n/a     115,942
 eco-1      ECO repair        +0.000   0.00     +0.005 n/a      n/a   n/a     n/a
-signoff-3  sign-off          -0.034   -0.364   -0.060 0        0     n/a     CELLS3
+signoff-3  sign-off          -0.034   -0.364   -0.060 0        0     n/a     116,157
 ========== ================= ======== ======== ====== ======== ===== ======= ========
 
 Cells are the synthesized count for global-1, the placed standard cells,

@@ -77,3 +77,19 @@ passes. The cause is not yet found.
 FF hold is worse than in signoff-2: the repair after the tree runs on
 placement estimates, and routing added delay unevenly. The ECO sessions of
 run eco-1 close such misses on extracted wires, but are not yet in the flow.
+
+Own checks
+----------
+
+``make signoff-checks`` on this run: ``scan-shift`` (64 of 64 chains, 270 to
+306 flops), ``xcheck``, ``xcheck-netlist``, ``check-gds``, ``check-ir`` (VDD
+and VSS 3.3%, read from sign-off's files with the M7 feed points only),
+``check-slvt`` (438 of 116,157 cells, 0.38%) and every fault case pass.
+``clock-report`` stays open on skew, and the listed miss now reads ``OPEN``::
+
+    core_clk ss: registers 19250, mean 443.6 ps, range 393.1 to 535.2 ps, skew 142.1 ps
+    FAIL core_clk ss skew 142.1 ps over 90
+    lite_clk ss: registers 270, mean 373.5 ps, range 366.8 to 378.4 ps, skew 11.6 ps
+    core_clk ff: registers 19250, mean 256.7 ps, range 218.7 to 341.1 ps, skew 122.4 ps
+
+Not run here: the ECO stage, which is not yet in the flow.

@@ -28,16 +28,16 @@ The block is flat, so its flat timing is sign-off's own timing check.
 | Hold at SS and FF | no negative slack | -13.9 ps at SS, -60.1 ps at FF (1,812 endpoints) | signoff-3 |
 | Port registers | within 5% of the period of the mean | met | signoff-3 |
 | Clock slew | 60 ps | met | signoff-3 |
-| Clock tree (own targets) | insertion at most 452 ps, skew at most 90 ps | CLOCKREPORT | signoff-3, `make clock-report` |
+| Clock tree (own targets) | insertion at most 452 ps, skew at most 90 ps | mean insertion 444 ps (lite clock 374 ps), skew 142 ps at SS and 122 ps at FF | signoff-3, `make clock-report` |
 | Static IR drop | 2.5% per rail, M7 feed points only | VDD 3.32%, VSS 3.29% (macro power overstated, see below) | signoff-3, `make check-ir` |
 | DRC and LVS | no error | clean | signoff-3 |
 | Layers | M1 to M7 only | no shape on V7, M8, V8, M9, V9 or Pad | signoff-3, `make check-gds` |
 | Egress rate | 16 bytes a cycle | 16.000 (payload 15.783) | bench `workload` |
 | Feedback latency | at most 18 cycles | 17 | bench `latency` |
-| Scan | chains of at most 400 | 64 chains, SCANSHIFT | signoff-3, `make scan-shift` |
+| Scan | chains of at most 400 | 64 chains, 270 to 306 flops, all shift correctly | signoff-3, `make scan-shift` |
 | Outline | 4.5:1 at 48%, fixed at RTL freeze | die 520.722 x 119.070 um, 48.27% | signoff-3 |
-| SLVT share | at most 32% of cells | SLVTSHARE | signoff-3, `make check-slvt` |
-| Size | about 50,000 placed instances | 96,998 cells at synthesis, CELLS3 after routing | signoff-3 |
+| SLVT share | at most 32% of cells | 0.38% | signoff-3, `make check-slvt` |
+| Size | about 50,000 placed instances | 96,998 cells at synthesis, 116,157 after routing | signoff-3 |
 | Sign-off functions | lock, design, bench, coverage, mutants | all pass | signoff-3, CI |
 
 ## Status
@@ -57,6 +57,8 @@ Open, with figures in `signoff/pending`:
 - IR drop of 3.3% against 2.5%, worst at the west end's register files.
   Sign-off adds the limit file's macro power to each macro's Liberty power,
   so it analyses 70 mW of macros where the specification states 27 mW.
+- Register skew of 142 ps at SS against the 90 ps target, from gated
+  tracker branches that run late.
 - Data slew after routing (149 pins) and 13 ports that meet logic without a
   buffer.
 - The `rtl` check finds outputs and register next states that differ from
