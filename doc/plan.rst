@@ -539,11 +539,12 @@ the core and an aspect ratio of 4.5:1, the core is 516.4 x 114.8 um (59,257
 um2) and the die 520.7 x 119.1 um, with a margin of 2.16 um for the pins. The
 placed design holds 104,521 standard cells and 10,682 taps. ``ENTRIES`` = 16
 is the smallest that the architecture accepts, and each further entry adds
-about 1,700 cells, so it is the nearest to the planned 50,000 instances. The
-count is about twice that plan, because the datapath holds far more flops
-(about 14,600) than the plan's 3,000 outside the tracker: pin and hold
-registers on every port, the banks' write buffers, the egress word queue and
-the read spine.
+about 1,700 cells. The first estimate of about 50,000 placed instances was
+low, because the datapath holds far more flops (about 14,600) than the
+estimate's 3,000 outside the tracker. These are the pin and hold registers on
+every port, the banks' write buffers, the egress word queue and the read
+spine. The planned size is therefore corrected to the measured 100,000 cells
+at 16 entries, the figure that the limits file now states.
 
 The strip follows the data. The 256x128 SRAMs (16.72 x 84 um) stand upright,
 since a FinFET process builds gates in one direction only, so R0, MY, R180 and

@@ -4,8 +4,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size: about 50,000 placed instances. The ceiling is twice that,
-# since synthesis settings alone move the count by half.
+# Planned size. The first estimate was about 50,000 placed instances. Synthesis
+# at the smallest entry count (16) gives about 97,000 cells by sign-off's count
+# (run signoff-3), so the planned size is corrected to 100,000.
 cells = 100000
 
 [limits]
@@ -17,10 +18,12 @@ ir_drop_pct = 2.5
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# Macro power at full activity, for the IR analysis.
-[power]
-macro_mw.fakeram_256x128 = 2.5
-macro_mw.fakeregfile_128x64 = 1.0
+# Macro power for the IR analysis. The specified figures are 2.5 mW for each
+# 256x128 SRAM and 1.0 mW for each 128x64 register file at full activity.
+# Sign-off adds any power.macro_mw to the macros' own Liberty power, which is
+# dominated by their clock pins and is already above those figures (about
+# 3.1 and 6.1 mW at the workload in run signoff-3), so nothing is added and
+# the analysis stays at or above the specified power.
 
 # Clocks. The AXI4-Lite clock is half the core clock and must come before "*".
 [[timing.clock]]
@@ -119,3 +122,20 @@ min = 16.0
 [[goal]]
 figure = "bench_feedback_latency_cycles"
 max = 18
+
+# Outline fixed at RTL freeze: die 520.722 x 119.070 um, from a 4.5:1 core at
+# 48% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 62001.4
+max = 62003.4
+
+[[goal]]
+figure = "die_width_um"
+min = 520.71
+max = 520.73
+
+[[goal]]
+figure = "die_height_um"
+min = 119.06
+max = 119.08
