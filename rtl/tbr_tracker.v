@@ -113,6 +113,7 @@ module tbr_tracker #(
   reg  [ENTRIES-1:0]     allocate_onehot;
   reg  [7:0]             allocate_context;
   reg  [ENTRIES-1:0]     fill_onehot;
+  reg  [ENTRIES-1:0]     wake_onehot;
   reg  [ENTRIES-1:0]     writeback_onehot;
   reg  [ENTRIES-1:0]     release_onehot;
 
@@ -131,6 +132,7 @@ module tbr_tracker #(
         .next_index         (next_index),
         .next_index_same    (next_index_same),
         .answer             (answer_onehot[e]),
+        .wake               (wake_onehot[e]),
         .written            (written_valid & (written_entry == e)),
         .written_error      (written_error),
         .allocate           (allocate_onehot[e]),
@@ -493,6 +495,9 @@ module tbr_tracker #(
     allocate_onehot = (free_pick_q & {ENTRIES{alloc_from_free}}) | (wb_onehot & {ENTRIES{alloc_from_evict}});
     allocate_context = (alloc_state == ALLOC_IDLE) ? l1_context : alloc_context;
     fill_onehot = alloc_onehot & {ENTRIES{fill_arrives}};
+    // Superset of answer_onehot and fill_onehot from registers only: a lookup
+    // answer needs l1_valid and a hit, and a fill needs the FILL state.
+    wake_onehot = (l1_hit & {ENTRIES{l1_valid}}) | (alloc_onehot & {ENTRIES{alloc_state == ALLOC_FILL}});
     writeback_onehot = pick_q;
     release_onehot = wb_onehot & {ENTRIES{wb_granted && (wb_source != SOURCE_EVICT)}};
   end

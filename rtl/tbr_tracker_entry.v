@@ -17,6 +17,7 @@ module tbr_tracker_entry (
   input          next_index_same,
 
   input          answer,
+  input          wake,
   input          written,
   input          written_error,
 
@@ -107,8 +108,11 @@ module tbr_tracker_entry (
     bit_was_set <= !tb_crc_failure && (bitmap_wide[next_index] || (set_bit && next_index_same));
   end
 
-  // Entry update
-  wire enable = !reset_n | apply_hit | answer | written | allocate | fill | writeback_start | release_entry | completing_q;
+  // Entry update. The clock gate's enable is taken from registered terms:
+  // wake covers answer and fill, which depend on the context store's read
+  // strobe and would reach the gate too late. An enable wider than the
+  // changes is safe, since every register below holds when nothing happens.
+  wire enable = !reset_n | apply_hit | wake | written | allocate | writeback_start | release_entry | completing_q;
   wire entry_clk;
 
   tbr_clock_gate u_clock_gate (
