@@ -82,11 +82,10 @@ foreach column $column_names weight $weights group [concat $macro_groups {{}}] {
         set inst [dict get $macro_insts $name $side]
         set macro_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
         set macro_height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-        if {$name eq "grants"} {
-            set y [expr {$core_y0 + ($core_y1 - $core_y0 - $macro_height) / 2}]
-        } else {
-            set y [expr {$core_y0 + $::env(MACRO_SOUTH_SPACE)}]
-        }
+        # The register files stand on the south row with the SRAMs. At
+        # mid-height they were the furthest load from the M7 feed points at
+        # the strap ends, and the worst static drop (run signoff-3).
+        set y [expr {$core_y0 + $::env(MACRO_SOUTH_SPACE)}]
         set y [expr {$core_y0 + 2.16 * round(($y - $core_y0) / 2.16)}]
         if {$y + $macro_height > $core_y1} {
             error "macros: $name does not fit in a core [expr {$core_y1 - $core_y0}] um high"
