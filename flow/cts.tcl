@@ -165,6 +165,127 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Offset of each core-clock register from the mean, in ps
+proc register_offsets {} {
+    set mean [mean_clock_arrival core_clk]
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set offsets {}
+    dict for {pin corners} $pins {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        dict set offsets $inst [expr {[sta::time_sta_ui [lindex [dict values $corners] 0]] - $mean}]
+    }
+    return $offsets
+}
+
+proc sinks_below {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend sinks {*}[sinks_below [[$inst findITerm Y] getNet]]
+        } else {
+            lappend sinks $inst
+        }
+    }
+    return $sinks
+}
+
+proc mean_offset {insts offsets} {
+    set times {}
+    foreach inst $insts {
+        if {[dict exists $offsets $inst]} {
+            lappend times [dict get $offsets $inst]
+        }
+    }
+    if {![llength $times]} {
+        return 0.0
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc lift {buffer} {
+    set input [$buffer findITerm A]
+    set driver [driver_inst [$input getNet]]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $net
+    return 1
+}
+
+# Gated branches toward the mean
+# The builder takes a clock gate's pin for a register's, so the registers
+# behind a gate came out a gate and a subtree late (about 100 ps, run
+# signoff-3). Each late gate gets a buffer beside it, which moves up the free
+# tree one level a round while its registers stay late, and back down one
+# level if the last move made them early.
+set window $::env(PORT_REGISTER_WINDOW_PS)
+set offsets [register_offsets]
+set gate_buffers {}
+set index 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq $::env(LITE_GATE)} {
+        continue
+    }
+    set sinks [sinks_below [[$inst findITerm GCLK] getNet]]
+    set offset [mean_offset $sinks $offsets]
+    if {$offset <= $window} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set buffer [add_clock_buffer clkbuf_gate_$index [$inst getLocation] [$clock_pin getNet] [list $clock_pin]]
+    dict set gate_buffers $buffer [list $sinks {}]
+    incr index
+}
+global_connect
+estimate_parasitics -placement
+
+set lifted 0
+for {set round 0} {$round < 6} {incr round} {
+    set offsets [register_offsets]
+    set moves 0
+    dict for {buffer entry} $gate_buffers {
+        lassign $entry sinks history
+        if {[mean_offset $sinks $offsets] > $window} {
+            set net [[$buffer findITerm A] getNet]
+            if {[lift $buffer]} {
+                dict set gate_buffers $buffer [list $sinks [linsert $history 0 $net]]
+                incr moves
+            }
+        }
+    }
+    incr lifted $moves
+    estimate_parasitics -placement
+    if {!$moves} {
+        break
+    }
+}
+
+set offsets [register_offsets]
+set lowered 0
+dict for {buffer entry} $gate_buffers {
+    lassign $entry sinks history
+    if {[mean_offset $sinks $offsets] < -$window && [llength $history]} {
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [lindex $history 0]
+        incr lowered
+    }
+}
+estimate_parasitics -placement
+set offsets [register_offsets]
+dict for {buffer entry} $gate_buffers {
+    lassign $entry sinks history
+    puts [format "gated branch on %s: %d registers, %+.1f ps about the mean" [$buffer getName] \
+        [llength $sinks] [mean_offset $sinks $offsets]]
+}
+puts "gated branches: [dict size $gate_buffers] buffers of their own, $lifted moves a level up, $lowered a level down"
+
 # Port registers
 set inputs [get_ports -filter "direction == input && name != clk"]
 set port_registers {}
@@ -177,14 +298,10 @@ foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
 
 # Offset of each core-clock port register from the mean, in ps
 proc port_offsets {port_registers} {
-    set mean [mean_clock_arrival core_clk]
-    lassign [::clock_arrival::measure core_clk] name pins means
     set offsets {}
-    dict for {pin corners} $pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        set inst [$iterm getInst]
+    dict for {inst offset} [register_offsets] {
         if {[dict exists $port_registers $inst]} {
-            dict set offsets $inst [expr {[sta::time_sta_ui [lindex [dict values $corners] 0]] - $mean}]
+            dict set offsets $inst $offset
         }
     }
     return $offsets
@@ -282,17 +399,6 @@ estimate_parasitics -placement
 # Port buffers that are still late move one level up, twice at most, and a port
 # buffer that made its registers early by more than the window feeds from its
 # old leaf's input instead. The buffers stay beside their registers.
-proc lift {buffer} {
-    set input [$buffer findITerm A]
-    set driver [driver_inst [$input getNet]]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        return 0
-    }
-    set net [[$driver findITerm A] getNet]
-    $input disconnect
-    $input connect $net
-    return 1
-}
 
 proc group_offset {buffer offsets} {
     set times {}
@@ -330,14 +436,14 @@ dict for {buffer leaf} $port_buffers {
 }
 puts "port registers: [dict size $port_buffers] buffers of their own, $lifted moves a level up, $lowered a level down"
 
-# Repeaters on long port-buffer inputs
+# Repeaters on long inputs of our own clock buffers
 # A buffer left at its driver drove 130 um of wire to its registers at the west
 # end, with a clock slew of 220 ps against the 60 ps allowed. The wire is now
 # on the buffer's input, and one longer than the repeater distance is split
 # evenly by buffers along the way.
 set step [expr {$::env(CLOCK_REPEATER_UM) * [$block getDbUnitsPerMicron]}]
 set repeaters 0
-dict for {buffer leaf} $port_buffers {
+foreach buffer [concat [dict keys $port_buffers] [dict keys $gate_buffers]] {
     set input [$buffer findITerm A]
     lassign [$buffer getLocation] x y
     lassign [[driver_inst [$input getNet]] getLocation] driver_x driver_y
@@ -346,14 +452,20 @@ dict for {buffer leaf} $port_buffers {
     for {set piece 1} {$piece < $pieces} {incr piece} {
         set fraction [expr {double($piece) / $pieces}]
         set location [list [expr {int($x + ($driver_x - $x) * $fraction)}] [expr {int($y + ($driver_y - $y) * $fraction)}]]
-        set repeater [add_clock_buffer clkbuf_port_repeater_$repeaters $location [$sink getNet] [list $sink]]
+        set repeater [add_clock_buffer clkbuf_repeater_$repeaters $location [$sink getNet] [list $sink]]
         set sink [$repeater findITerm A]
         incr repeaters
     }
 }
 global_connect
 estimate_parasitics -placement
-puts "port registers: $repeaters repeaters on port-buffer inputs"
+puts "clock buffers of our own: $repeaters repeaters on their inputs"
+
+set offsets [register_offsets]
+dict for {buffer entry} $gate_buffers {
+    puts [format "gated branch on %s after repeaters: %+.1f ps about the mean" [$buffer getName] \
+        [mean_offset [lindex $entry 0] $offsets]]
+}
 
 set offsets [port_offsets $port_registers]
 set low 0.0
