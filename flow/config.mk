@@ -87,6 +87,10 @@ PLACE_DENSITY := 0.62
 GLOBAL_TIMING_DRIVEN ?= 1
 SCAN_PLACE_OVERFLOW := 0.3
 SETUP_MARGIN_PS := 0
+# Share of the slew and load limits that repair keeps free for routing
+SLEW_MARGIN_PCT := 20
+# Buffer beside every port but the clock
+PORT_BUFFER := BUFx4_ASAP7_75t_L
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 
@@ -121,9 +125,9 @@ CLOCK_ROUTING_LAYERS := M5-M7
 # Detailed routing
 DETAIL_ROUTE_ITERATIONS := 64
 
-# ECO: hold margin on the extracted wires
-ECO_HOLD_MARGIN_PS := 5
-PORT_BUFFER := BUFx4_ASAP7_75t_L
+# ECO: margins on the extracted wires, for the routing that follows
+ECO_SETUP_MARGIN_PS := 10
+ECO_HOLD_MARGIN_PS := 10
 
 # Final
 # Decap after routing can break spacing to the wires: plain fillers only, one

@@ -9,16 +9,36 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set out $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
-# Electrical repair
-# repair_design leaves a net under case analysis alone, so scan_en is freed
-# for this step: its tree then gets buffers for slew and load.
+# Port buffers and electrical repair
+# buffer_ports and repair_design leave a net under case analysis alone, so
+# scan_en is freed for this step: it gets its port buffer and a tree for slew
+# and load. The port buffers are kept out of the buffer removal of the setup
+# repair.
 unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] eq "clk"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend port_buffers [[$iterm getInst] getName]
+        }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers]"
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 set_case_analysis 0 [get_ports scan_en]
 
 # Setup repair
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+# Later repairs keep every buffer, and global_connect skips cells that are
+# marked dont_touch.
+unset_dont_touch [get_cells $port_buffers]
 
 # Legal placement
 detailed_placement

@@ -34,7 +34,7 @@ report_tns -max >> $out/pre_repair.rpt
 # hold buffers, and only the nets that moved are routed again.
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
