@@ -32,7 +32,7 @@ scan_settings := $(library_settings) SCAN_FLOP_SWAP
 pdn_settings := $(library_settings) $(grid_settings)
 global_settings := $(library_settings) SDC_FUNC PLACE_DENSITY SCAN_PLACE_OVERFLOW GLOBAL_TIMING_DRIVEN SCAN_CHAINS \
     SCAN_LENGTH_MAX LITE_GATE RESET_SYNCS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-place_settings := $(library_settings) SDC_FUNC PLACE_DENSITY SETUP_MARGIN_PS MIN_ROUTING_LAYER \
+place_settings := $(library_settings) SDC_FUNC PLACE_DENSITY SETUP_MARGIN_PS SLEW_MARGIN_PCT PORT_BUFFER MIN_ROUTING_LAYER \
     MAX_ROUTING_LAYER SLVT_SHARE_MAX
 check_settings := UTILIZATION ASPECT MACRO_GAP_MIN SCAN_CHAINS SCAN_LENGTH_MAX MAX_ROUTING_LAYER \
     PIN_LAYER_NS PIN_LAYER_WE SLVT_SHARE_MAX
@@ -232,11 +232,11 @@ $(REPAIR_DB): export STAGE_DIR := build/repair/ff
 $(REPAIR_DB): export INPUT_DB := $(REPAIR_SS_DB)
 $(REPAIR_DB): export REPAIR_CORNER := ff
 
-route_settings := $(library_settings) SDC_FUNC SETUP_MARGIN_PS HOLD_CELLS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+route_settings := $(library_settings) SDC_FUNC SETUP_MARGIN_PS SLEW_MARGIN_PCT HOLD_CELLS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     ROUTE_LAYER_ADJUSTMENTS CLOCK_ROUTING_LAYERS
 detail_settings := $(library_settings) SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     DETAIL_ROUTE_ITERATIONS
-eco_settings := $(route_settings) DETAIL_ROUTE_ITERATIONS ECO_HOLD_MARGIN_PS PORT_BUFFER
+eco_settings := $(route_settings) DETAIL_ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS PORT_BUFFER
 final_settings := $(library_settings) SDC_FUNC FILL_CELLS
 gds_settings := DESIGN TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS GDS_EMPTY
 export $(sort $(route_settings) $(detail_settings) $(eco_settings) $(final_settings) $(gds_settings))
@@ -272,8 +272,6 @@ $(DETAIL_DB): export STAGE_DIR := build/detail
 $(DETAIL_DB): export INPUT_DB := $(ROUTE_DB)
 
 # ECO on the routed database, one corner a session, then routing
-# Not yet part of the chain to the final database: its routing step does not
-# converge (see the run record eco-1).
 ECO_SS_DB := build/eco/ss/$(DESIGN).odb
 ECO_FF_DB := build/eco/ff/$(DESIGN).odb
 
@@ -303,14 +301,14 @@ $(ECO_DB): export INPUT_DB := $(ECO_FF_DB)
 $(ECO_DB): export ECO_STEP := route
 
 # Fill, final database, DEF and netlist
-build/flow/final.stamp: $(DETAIL_DB) FORCE
-	@$(STAMP) $@ $(DETAIL_DB) $(SDC_FUNC) flow/setup.tcl flow/final.tcl $(call values,$(final_settings))
+build/flow/final.stamp: $(ECO_DB) FORCE
+	@$(STAMP) $@ $(ECO_DB) $(SDC_FUNC) flow/setup.tcl flow/final.tcl $(call values,$(final_settings))
 $(FINAL_FILES) &: build/flow/final.stamp
 	$(call stage,$(OPENROAD) flow/final.tcl)
 	$(call PICTURE,build/final/$(DESIGN).def,$(STAGE_DIR)/$(DESIGN).png)
 	@touch $(FINAL_FILES)
 $(FINAL_FILES): export STAGE_DIR := build/final
-$(FINAL_FILES): export INPUT_DB := $(DETAIL_DB)
+$(FINAL_FILES): export INPUT_DB := $(ECO_DB)
 
 # GDS
 build/flow/gds.stamp: build/final/$(DESIGN).def $(KIT_FILES) FORCE
@@ -374,15 +372,3 @@ signoff-checks:
 	    echo "$$result $$step" | tee -a build/signoff/checks.txt; \
 	done; \
 	! grep -q "^FAIL$$" <(sed 's/ .*//' build/signoff/checks.txt)
-
-# Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode
-# and the stack derivation
-HANDOFF_DIR := build/handoff
-.PHONY: handoff
-handoff: $(GDS) $(FINAL_FILES)
-	@mkdir -p $(HANDOFF_DIR)
-	for corner in ss ff; do \
-	    HANDOFF_CORNER=$$corner INPUT_DB=$(FINAL_DB) INPUT_SPEF=build/final/$(DESIGN).spef STAGE_DIR=$(HANDOFF_DIR) \
-	    $(OPENROAD) flow/handoff.tcl > $(HANDOFF_DIR)/log_$$corner.txt 2>&1 || exit 1; done
-	cp $(GDS) build/final/$(DESIGN).v build/final/$(DESIGN).spef $(SDC_FUNC) $(SDC_SHIFT) flow/kit.py $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)

@@ -33,76 +33,26 @@ proc report_slack {file label} {
 }
 
 if {$step eq "route"} {
-    # Routing of the changed nets
-    # The repair sessions left the nets that they changed without wires. Each
-    # is touched between the start and the end of the incremental global
-    # route, so that it gets guides, and the detailed router then routes it.
-    # A cell beside a changed one can lose its pin access in the router
-    # (DRT-1231 on an untouched scan enable), so the signal nets of every cell
-    # in a changed cell's row within two sites of it are routed again too.
-    set changed_insts {}
+    # Routing of the changed design
+    # Routing the changed nets alone into the old wires did not converge (run
+    # eco-1): first a pin of an untouched cell lost its access (DRT-1231),
+    # then, with the neighbours' nets cleared too, the router reported over a
+    # million violations within its first pass. Every signal wire is removed
+    # instead, and the design is routed again from a fresh global route, as the
+    # route and detail stages do, which took that design to no violation.
+    set cleared 0
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+        if {[$net isSpecial]} {
             continue
         }
-        foreach iterm [$net getITerms] {
-            dict set changed_insts [$iterm getInst] 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
         }
     }
-    set rows {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isCore]} {
-            set box [$inst getBBox]
-            dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-        }
-    }
-    set reach [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
-    set neighbours 0
-    dict for {y cells} $rows {
-        set cells [lsort -integer -index 0 $cells]
-        set count [llength $cells]
-        for {set index 0} {$index < $count} {incr index} {
-            lassign [lindex $cells $index] x0 x1 inst
-            if {![dict exists $changed_insts $inst]} {
-                continue
-            }
-            foreach other [list [expr {$index - 1}] [expr {$index + 1}]] {
-                if {$other < 0 || $other >= $count} {
-                    continue
-                }
-                lassign [lindex $cells $other] ox0 ox1 neighbour
-                if {$ox0 > $x1 + $reach || $ox1 < $x0 - $reach} {
-                    continue
-                }
-                foreach iterm [$neighbour getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-                        continue
-                    }
-                    set wire [$net getWire]
-                    if {$wire ne "NULL"} {
-                        odb::dbWire_destroy $wire
-                        incr neighbours
-                    }
-                }
-            }
-        }
-    }
-    puts "eco: [dict size $changed_insts] changed cells, $neighbours nets of their neighbours routed again"
-
-    global_route -start_incremental
-    set touched 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-            continue
-        }
-        set iterm [lindex [$net getITerms] 0]
-        $iterm disconnect
-        $iterm connect $net
-        incr touched
-    }
-    puts "eco: $touched nets routed again"
-    global_route -end_incremental -congestion_report_file $out/congestion.rpt
+    puts "eco: $cleared nets cleared for routing"
+    global_route -congestion_report_file $out/congestion.rpt -verbose
     detailed_route \
         -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
         -output_drc $out/drc.rpt \
@@ -114,8 +64,9 @@ if {$step eq "route"} {
     puts "router violations: $violations"
     set report [open $out/violations.rpt w]
     puts $report "router violations: $violations"
-    puts $report "nets routed again: $touched"
+    puts $report "nets routed again: $cleared"
     close $report
+    report_wire_length -summary -file $out/wire_length.rpt
     return
 }
 
@@ -197,8 +148,8 @@ if {$step eq "ss"} {
 # Repair
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 if {$step eq "ss"} {
-    repair_design
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_buffer_removal
+    repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 report_slack $out/slack.rpt repaired
