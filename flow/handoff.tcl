@@ -1,5 +1,6 @@
 # Hand-off views of the final layout: abstract LEF once, Liberty at one corner a session
 
+# With both corners loaded, the fast view would take the slow clock-to-output.
 set corner $::env(HANDOFF_CORNER)
 set ::env(CORNERS) $corner
 suppress_message STA 1111
@@ -8,6 +9,10 @@ suppress_message STA 1140
 read_db $::env(INPUT_DB)
 source flow/setup.tcl
 set ::clock_tree_built 1
+
+# The model would count the clock port's driving cell into every arc, so the
+# SDC's driving cells are left out in this session.
+proc set_driving_cell {args} {}
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 read_spef $::env(INPUT_SPEF)
@@ -18,5 +23,4 @@ if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN).lef
 }
 
-# With both corners loaded, the fast view would take the slow clock-to-output.
 write_timing_model -library_name $::env(DESIGN)_$corner $out/$::env(DESIGN)_$corner.lib

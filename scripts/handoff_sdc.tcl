@@ -1,0 +1,15 @@
+# The constraints of one mode as applied to the final layout, written out with their numbers
+
+suppress_message STA 1111
+suppress_message STA 1140
+
+read_db $::env(INPUT_DB)
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_spef $::env(INPUT_SPEF)
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+
+# The port budgets keep the register that at_mean_arrival chose as their
+# reference pin, a clock pin of the final netlist.
+write_sdc -no_timestamp $::env(HANDOFF_OUT)
