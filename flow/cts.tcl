@@ -461,10 +461,67 @@ global_connect
 estimate_parasitics -placement
 puts "clock buffers of our own: $repeaters repeaters on their inputs"
 
-set offsets [register_offsets]
+# Chains still late after their repeaters
+# Repeaters add their own delay, so a chain whose registers are late again
+# moves its first repeater one level up, twice at most, and back if that made
+# them early.
+proc chain_head {buffer} {
+    set head $buffer
+    while {1} {
+        set driver [driver_inst [[$head findITerm A] getNet]]
+        if {$driver eq "" || ![string match clkbuf_repeater_* [$driver getName]]} {
+            return $head
+        }
+        set head $driver
+    }
+}
+
+set chains {}
+dict for {buffer leaf} $port_buffers {
+    set sinks {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend sinks [$iterm getInst]
+        }
+    }
+    dict set chains $buffer $sinks
+}
 dict for {buffer entry} $gate_buffers {
-    puts [format "gated branch on %s after repeaters: %+.1f ps about the mean" [$buffer getName] \
-        [mean_offset [lindex $entry 0] $offsets]]
+    dict set chains $buffer [lindex $entry 0]
+}
+set chain_moves 0
+for {set round 0} {$round < 2} {incr round} {
+    set offsets [register_offsets]
+    set lifted_heads {}
+    dict for {buffer sinks} $chains {
+        if {[mean_offset $sinks $offsets] > $window} {
+            set head [chain_head $buffer]
+            set net [[$head findITerm A] getNet]
+            if {[lift $head]} {
+                dict set lifted_heads $buffer [list $head $net]
+                incr chain_moves
+            }
+        }
+    }
+    estimate_parasitics -placement
+    set offsets [register_offsets]
+    dict for {buffer move} $lifted_heads {
+        if {[mean_offset [dict get $chains $buffer] $offsets] < -$window} {
+            lassign $move head net
+            set input [$head findITerm A]
+            $input disconnect
+            $input connect $net
+            incr chain_moves -1
+        }
+    }
+    estimate_parasitics -placement
+}
+puts "clock buffers of our own: $chain_moves chain moves a level up after the repeaters"
+
+set offsets [register_offsets]
+dict for {buffer sinks} $chains {
+    puts [format "own clock buffer %s: %d registers, %+.1f ps about the mean" [$buffer getName] \
+        [llength $sinks] [mean_offset $sinks $offsets]]
 }
 
 set offsets [port_offsets $port_registers]
