@@ -50,7 +50,14 @@ setattr -set keep 1 t:fakeram_256x128 t:fakeregfile_128x64 t:ICG*
 # partner. Keep is taken off before the flops are mapped, so that registers
 # without a load are still removed.
 yosys proc
+# Memories become flops word by word, as written. A read address register
+# merged into a read port would leave an unnamed copy of the read pointer, and
+# widened words would rename the registers.
+memory -nordff -nowiden
 setattr -set keep 1 t:\$*dff*
+# Split registers into single-bit flops before wreduce runs: it joins the top
+# bits of a register whose inputs are equal, keep or not.
+simplemap t:\$*dff*
 
 # Generic synthesis
 # Adders keep Yosys's generic map (no full-adder cells), with Kogge-Stone carries.

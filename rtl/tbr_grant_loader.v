@@ -30,7 +30,7 @@ module tbr_grant_loader (
   output reg         store_request,
   output reg         store_write,
   output reg [7:0]   store_address,
-  output reg [255:0] store_write_data,
+  output [255:0]     store_write_data,
   input              store_grant,
   input              store_read_valid,
   input  [255:0]     store_read_data
@@ -405,6 +405,10 @@ module tbr_grant_loader (
     end
   end
 
+  // The top two bits of a merged context are constant and are not stored.
+  reg [253:0] write_body;
+  assign store_write_data = {merged[255:254], write_body};
+
   always @(posedge clk) begin
     if (back_start) begin
       store_address <= next_context;
@@ -414,7 +418,7 @@ module tbr_grant_loader (
       context_data <= store_read_data[254:0];
     end
     if (merge) begin
-      store_write_data <= merged;
+      write_body <= merged[253:0];
       error_clear_context <= store_address;
     end
   end

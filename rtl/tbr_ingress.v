@@ -190,7 +190,8 @@ module tbr_ingress #(
   reg                  multiple_q;
   reg                  reject_q;
   reg [7:0]            end_beat_q;
-  reg [7:0]            end_keep_q;
+  // Bit 0 of the last beat's keep is always set, so it is not stored.
+  reg [7:1]            end_keep_q;
   reg [8:0]            expect_beats_q;
   reg [7:0]            expect_keep_q;
   reg [10:0]           write_bytes_q;
@@ -237,7 +238,7 @@ module tbr_ingress #(
   );
 
   wire [63:0] keep_mask;
-  wire [7:0]  payload_keep = end_beat_now_q ? (beat_keep & end_keep_q) : beat_keep;
+  wire [7:0]  payload_keep = end_beat_now_q ? (beat_keep & {end_keep_q, 1'b1}) : beat_keep;
   wire [63:0] payload_mask;
 
   genvar b;
@@ -490,7 +491,7 @@ module tbr_ingress #(
       done_q <= lookup_info[55];
       multiple_q <= lookup_info[7:0] >= 8'd2;
       end_beat_q <= end_byte[10:3];
-      end_keep_q <= 8'hFF >> (3'd7 - end_byte[2:0]);
+      end_keep_q <= 7'h7F >> (3'd7 - end_byte[2:0]);
       expect_beats_q <= expect_beats;
       expect_keep_q <= (expect_length[2:0] == 3'd0) ? 8'hFF : ~(8'hFF << expect_length[2:0]);
     end
