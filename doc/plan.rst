@@ -494,7 +494,13 @@ Three steps follow the builder, written in ``flow/cts.tcl``.
 * A group of port registers that is still late gets a buffer of its own at
   its leaf's parent, fed from a level higher, so that two buffers are
   skipped. The strip's west end comes out of the builder 40 to 70 ps late,
-  because its leaves hang on long wires.
+  because its leaves hang on long wires. A buffer whose input runs further
+  than 50 um gets repeaters along it, and a chain that its repeaters made
+  late again moves its first repeater a level up.
+* The builder takes a clock gate's pin for a register's, so a gated branch
+  can come out a gate and a subtree late. A gate whose registers are more
+  than 20 ps late gets a buffer beside it that moves up the free tree one
+  level at a time.
 
 After the tree the SDC is read again with ``clock_tree_built`` set, so the
 port budgets count from the registers' mean arrival. Timing is repaired one
@@ -504,6 +510,14 @@ repairs setup and then hold, and FF hold alone. The platform bars every xp67
 cell, so the repair frees the HB delay cells, each of which does the work of
 three or four buffers. Global routing repairs setup again at SS on its own
 estimates and keeps the hold buffers.
+
+Every port but ``clk`` gets a buffer beside its pin at placement, and
+electrical repair keeps 20% of the slew and load limits free for routing.
+After detailed routing the ECO stage extracts the wires and repairs slew,
+setup and hold at SS and then hold at FF, one corner a session, with 10 ps of
+margin. The repaired design is then routed again in full from a fresh global
+route, because routing only the changed nets into the old wires did not
+converge (run eco-1).
 
 RTL freeze
 ~~~~~~~~~~
@@ -554,7 +568,10 @@ pair 2 and pair 3. In each group the west macro is MY and the east one R0, so
 their pin edges face each other across a 12.96 um channel that holds the
 pair's write buffers and read register. The 128x64 register files (8.36 x
 33.6 um) stand at the west end in the same facing arrangement, beside the
-register port and reset logic.
+register port and reset logic, on the same south row as the SRAMs. They
+first stood at mid-height, where they were the load furthest from the M7
+feed points at the strap ends, and the worst static drop of run signoff-3
+(3.3%) lay there.
 
 ================== ============== ==============================================
 Column             x (um)         Intended logic
