@@ -15,6 +15,8 @@ signoff-1  sign-off          -0.054   -0.725   -0.066 0        0     n/a     n/a
 signoff-2  sign-off          -0.042   -0.103   -0.046 0        0     n/a     115,942
 eco-1      ECO repair        +0.000   0.00     +0.005 n/a      n/a   n/a     n/a
 signoff-3  sign-off          -0.034   -0.364   -0.060 0        0     n/a     116,157
+rtl-1      floorplan         n/a      n/a      n/a    n/a      n/a   n/a     96,379
+signoff-4  part of sign-off  -0.077   -1.853   -0.065 0        0     n/a     n/a
 ========== ================= ======== ======== ====== ======== ===== ======= ========
 
 Cells are the synthesized count for global-1, the placed standard cells,
@@ -26,3 +28,7 @@ sign-off's own, hold the worst of SS, TT and FF, and DRC is the router's
 count, with sign-off's deck clean on the final GDS. The TNS of signoff-2 and
 signoff-3 is the flow's final report at SS. The eco-1 slacks are the repair's own on
 extracted wires before its routing, which did not finish.
+
+For signoff-4 the slacks are sign-off's on the final database made without
+the ECO stage, whose routing was not run, and the TNS is the flow's final
+report at SS. rtl-1 ran only the ``rtl`` check, on floorplan databases.

@@ -37,7 +37,7 @@ The block is flat, so its flat timing is sign-off's own timing check.
 | Scan | chains of at most 400 | 64 chains, 270 to 306 flops, all shift correctly | signoff-3, `make scan-shift` |
 | Outline | 4.5:1 at 48%, fixed at RTL freeze | die 520.722 x 119.070 um, 48.27% | signoff-3 |
 | SLVT share | at most 32% of cells | 0.38% | signoff-3, `make check-slvt` |
-| Size | 100,000 cells, corrected from the first estimate of 50,000 placed instances | 96,998 cells at synthesis, 116,157 after routing | signoff-3 |
+| Size | 100,000 cells, corrected from the first estimate of 50,000 placed instances | 96,379 cells at synthesis (signoff-4), 116,157 after routing (signoff-3) | signoff-3, signoff-4 |
 | Sign-off functions | lock, design, bench, coverage, mutants | all pass | signoff-3, CI |
 
 ## Status
@@ -48,25 +48,32 @@ The floorplan takes it from the settings, and `scripts/check_floorplan.py`
 fails on any other. Later RTL changes need a reason from a report, a review
 or a failing test.
 
-Open, with figures in `signoff/pending`:
+The table gives run signoff-3, the last run through the whole of sign-off.
+Run signoff-4 (commit dc2551d, record in `runs/signoff-4.rst`) reached
+detailed routing with no violation and was then signed off in part, without
+its ECO stage:
 
-- Setup and hold misses after routing. `make eco` repairs the routed
-  database one corner a session and closed setup and hold at SS and FF on
-  extracted wires in run eco-1, but its routing of the changes does not yet
-  converge, so `make signoff` does not run it.
-- IR drop of 3.3% against 2.5%, worst at the west end's register files.
-  Sign-off adds the limit file's macro power to each macro's Liberty power,
-  so it analyses 70 mW of macros where the specification states 27 mW.
-- Register skew of 142 ps at SS against the 90 ps target, from gated
-  tracker branches that run late.
-- Data slew after routing (149 pins) and 13 ports that meet logic without a
-  buffer.
-- The `rtl` check finds outputs and register next states that differ from
-  the RTL, led by the feedback outputs' context fields, while `equiv` and
-  `gatesim` pass. The cause is not yet known.
-- Mutation survivors (the bars are met): the write buffer's slot choice and
-  the ring-size constant, which cannot be reached, and the descriptor scan
-  order, which the specification leaves free.
+- The `rtl` check passes on the final layout. Synthesis had changed the
+  register set in three ways (run rtl-1).
+- Setup -77.0 ps at SS (155 endpoints) and hold -64.6 ps at FF (2,059
+  endpoints) on the flow without the ECO stage. The ECO's repair sessions
+  closed both on the extracted wires (+5.3 ps setup, +10.0 ps hold), but its
+  full routing, which is in the chain that `make signoff` runs, has not yet
+  been run to its end.
+- 129 pins over the slew limit at SS (worst 799 ps), and the ECO still
+  found 464 ports that meet logic without a buffer.
+- Routing makes the tracker entries' gated branches late: from -31.7 to
+  +83.6 ps about the mean after routing, within 30 ps at the tree stage.
+- IR drop and the clock checks were not judged on the new floorplan, where
+  the register files stand on the south row.
+
+Open, with figures in `signoff/pending`: slack, electrical, IR, the register
+skew of the clock report and the run record. The hand-off views
+(`make handoff`) have been built and read back only from databases up to the
+clock tree, and `signoff run --release` has not been run. Mutation survivors
+(the bars are met): the write buffer's slot choice and the ring-size
+constant, which cannot be reached, and the descriptor scan order, which the
+specification leaves free.
 
 ## Tools
 
@@ -85,9 +92,9 @@ coverage and mutants), the flow through global placement, the early sign-off
 on the placed database and the floorplan check. It is what `.ci/run` calls.
 
 Other targets: `make model` (protocol models, outside CI), `make bench` (the
-ten testbench runs with Verilator), `make gds` (the flow to GDS),
+ten testbench runs with Verilator), `make gds` (the flow to GDS, the ECO stage included),
 `make handoff` (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC
-and the stack derivation) and `make signoff`, which rebuilds the layout,
+and the stack derivation, each read back by `make handoff-readback`) and `make signoff`, which rebuilds the layout,
 runs `signoff run signoff/tbr.toml` and then the project's own checks with
 their fault cases: the scan shift simulation, the four-state reset check on
 RTL and netlist, the GDS layer check, the supply feed points, the SLVT share
