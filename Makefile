@@ -271,33 +271,24 @@ $(DETAIL_DB): build/flow/detail.stamp
 $(DETAIL_DB): export STAGE_DIR := build/detail
 $(DETAIL_DB): export INPUT_DB := $(ROUTE_DB)
 
-# ECO on the routed database: SS, FF beside SS, FF alone for the lite clock, then routing
-ECO_SS_DB := build/eco/ss/$(DESIGN).odb
-ECO_FF_DB := build/eco/ff/$(DESIGN).odb
+# ECO on the routed database: SS and FF together, FF alone for the lite clock, then routing
+ECO_MAIN_DB := build/eco/main/$(DESIGN).odb
 ECO_LITE_DB := build/eco/lite/$(DESIGN).odb
 
-build/flow/eco_ss.stamp: $(DETAIL_DB) FORCE
+build/flow/eco_main.stamp: $(DETAIL_DB) FORCE
 	@$(STAMP) $@ $(DETAIL_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
-$(ECO_SS_DB): build/flow/eco_ss.stamp
+$(ECO_MAIN_DB): build/flow/eco_main.stamp
 	$(call stage,$(OPENROAD) flow/eco.tcl)
-$(ECO_SS_DB): export STAGE_DIR := build/eco/ss
-$(ECO_SS_DB): export INPUT_DB := $(DETAIL_DB)
-$(ECO_SS_DB): export ECO_STEP := ss
+$(ECO_MAIN_DB): export STAGE_DIR := build/eco/main
+$(ECO_MAIN_DB): export INPUT_DB := $(DETAIL_DB)
+$(ECO_MAIN_DB): export ECO_STEP := main
 
-build/flow/eco_ff.stamp: $(ECO_SS_DB) FORCE
-	@$(STAMP) $@ $(ECO_SS_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
-$(ECO_FF_DB): build/flow/eco_ff.stamp
-	$(call stage,$(OPENROAD) flow/eco.tcl)
-$(ECO_FF_DB): export STAGE_DIR := build/eco/ff
-$(ECO_FF_DB): export INPUT_DB := $(ECO_SS_DB)
-$(ECO_FF_DB): export ECO_STEP := ff
-
-build/flow/eco_lite.stamp: $(ECO_FF_DB) FORCE
-	@$(STAMP) $@ $(ECO_FF_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
+build/flow/eco_lite.stamp: $(ECO_MAIN_DB) FORCE
+	@$(STAMP) $@ $(ECO_MAIN_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
 $(ECO_LITE_DB): build/flow/eco_lite.stamp
 	$(call stage,$(OPENROAD) flow/eco.tcl)
 $(ECO_LITE_DB): export STAGE_DIR := build/eco/lite
-$(ECO_LITE_DB): export INPUT_DB := $(ECO_FF_DB)
+$(ECO_LITE_DB): export INPUT_DB := $(ECO_MAIN_DB)
 $(ECO_LITE_DB): export ECO_STEP := lite
 
 build/flow/eco.stamp: $(ECO_LITE_DB) FORCE

@@ -1,7 +1,6 @@
-# ECO on the routed database: slew, setup and hold at SS; then hold at FF
-# with SS loaded beside it, so that no hold buffer breaks setup at SS; then
-# hold at FF alone for the lite clock. flow/eco_route.tcl then routes the
-# changed nets.
+# ECO on the routed database: slew, setup and hold with SS and FF loaded, so
+# that no hold buffer breaks setup at SS; then hold at FF alone for the lite
+# clock. flow/eco_route.tcl then routes the changed nets.
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -10,11 +9,14 @@ set step $::env(ECO_STEP)
 read_db $::env(INPUT_DB)
 # With both corners loaded, the lite clock's latency at FF is read on the slow
 # corner's delays, and the repair chased hold misses of 130 ps on the register
-# port that neither corner has (run eco-1). The FF session with SS beside it
-# therefore leaves the lite clock's hold to a session of FF alone. An FF
-# session alone for every path let hold buffers cost up to 583 ps of setup at
-# SS (run signoff-5).
-set ::env(CORNERS) [dict get {ss ss ff {ss ff} lite ff} $step]
+# port that neither corner has (run eco-1). The main session therefore leaves
+# the lite clock's hold to a session of FF alone. An FF session alone for
+# every path let hold buffers cost up to 583 ps of setup at SS (run
+# signoff-5), and an FF session after an SS session saw the nets that the SS
+# session had changed as ideal wires, so its hold buffers cost 360 ps of setup
+# at SS (run signoff-7). Slew, setup and hold are therefore repaired in one
+# session with both corners.
+set ::env(CORNERS) [dict get {main {ss ff} lite ff} $step]
 source flow/setup.tcl
 set ::clock_tree_built 1
 source_platform $::env(PLATFORM_DIR)/setRC.tcl
@@ -36,7 +38,12 @@ proc report_slack {file label} {
 }
 
 # Parasitics of the routed wires
-# Nets that an earlier session changed have no wires yet and read as ideal.
+# Nets that an earlier session changed have no wires yet. The placement
+# estimate comes first, so that those nets, and every net that the repair
+# changes, are estimated from their Steiner trees and not read as ideal wires.
+# Without it the repair saw its own buffers' nets as ideal, and 270 pins
+# broke the slew limit after routing (run signoff-7).
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/routed.spef
@@ -83,7 +90,7 @@ global_route -start_incremental
 # repair puts its delay buffers (HB*) right at the ports, and they count as
 # buffers: run signoff-4 found 464 ports behind such buffers alone, and
 # buffered each of them again.
-if {$step eq "ss"} {
+if {$step eq "main"} {
     set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
     set port_buffers 0
     foreach bterm [$block getBTerms] {
@@ -126,21 +133,21 @@ if {$step eq "ss"} {
 
 # Repair
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-if {$step eq "ss"} {
+if {$step eq "main"} {
     repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffer_removal
-}
-if {$step eq "ff"} {
+    report_slack $out/slack.rpt setup
     # Repair-session exceptions only, for the reason above; the SDC is unchanged.
     set_false_path -hold -from [get_clocks lite_clk]
     set_false_path -hold -to [get_clocks lite_clk]
 }
 if {$step eq "lite"} {
-    # Hold between core registers is the FF session's, which keeps SS setup in
-    # view: repaired here as well, at FF alone, it cost setup at SS again.
+    # Hold between core registers is the main session's, which keeps SS setup
+    # in view: repaired here as well, at FF alone, it cost setup at SS again.
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 report_slack $out/slack.rpt repaired
 
 # Legalize only what changed
