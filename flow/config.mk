@@ -75,10 +75,15 @@ RESET_SYNCS := u_core_reset u_lite_reset
 
 # Power grid
 # Straps: width, spacing between the rails, pitch per rail, offset (um)
+# M7 is the widest legal strap (0.544 um) at half the first pitch, since drop
+# along the straps to mid-height set the grid's share. M5 at half its first
+# pitch puts a via stack within 1.4 um of each rail end beside a macro, where
+# two macro clock buffers at a rail end 4 um from the stack made the worst
+# drop (run signoff-7, 3.00% on VSS; 1.55% on the same placement with both).
 RAIL_WIDTH := 0.018
-M5_STRAP := 0.12 0.072 5.4 0.3
+M5_STRAP := 0.12 0.072 2.7 0.3
 M6_STRAP := 0.288 0.096 5.4 0.513
-M7_STRAP := 0.544 1.056 3.2 1.0
+M7_STRAP := 0.544 0.256 1.6 1.0
 MACRO_M5_STRAP := 0.12 0.072 2.16 0.54
 M6_M7_CUT_PITCH := 0.078
 
