@@ -135,11 +135,16 @@ if {$step eq "main"} {
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 if {$step eq "main"} {
     repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+    # Repair-session exceptions only; the SDC is unchanged. With both corners
+    # loaded, the lite clock's latency at SS reads about 195 ps short, and its
+    # paths showed a setup miss of -106 ps that SS alone reads as +90 ps. The
+    # hold repair undoes a buffer only when it makes the worst setup slack
+    # worse, so behind that false worst path it let real paths fall to -119 ps
+    # at SS (run eco-3). The lite clock's paths are left to the lite session.
+    set_false_path -from [get_clocks lite_clk]
+    set_false_path -to [get_clocks lite_clk]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffer_removal
     report_slack $out/slack.rpt setup
-    # Repair-session exceptions only, for the reason above; the SDC is unchanged.
-    set_false_path -hold -from [get_clocks lite_clk]
-    set_false_path -hold -to [get_clocks lite_clk]
 }
 if {$step eq "lite"} {
     # Hold between core registers is the main session's, which keeps SS setup
