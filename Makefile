@@ -271,8 +271,9 @@ $(DETAIL_DB): build/flow/detail.stamp
 $(DETAIL_DB): export STAGE_DIR := build/detail
 $(DETAIL_DB): export INPUT_DB := $(ROUTE_DB)
 
-# ECO on the routed database: SS and FF together, FF alone for the lite clock, then routing
+# ECO on the routed database: SS and FF together, hold again, FF alone for the lite clock, then routing
 ECO_MAIN_DB := build/eco/main/$(DESIGN).odb
+ECO_HOLD_DB := build/eco/hold/$(DESIGN).odb
 ECO_LITE_DB := build/eco/lite/$(DESIGN).odb
 
 build/flow/eco_main.stamp: $(DETAIL_DB) FORCE
@@ -283,12 +284,20 @@ $(ECO_MAIN_DB): export STAGE_DIR := build/eco/main
 $(ECO_MAIN_DB): export INPUT_DB := $(DETAIL_DB)
 $(ECO_MAIN_DB): export ECO_STEP := main
 
-build/flow/eco_lite.stamp: $(ECO_MAIN_DB) FORCE
+build/flow/eco_hold.stamp: $(ECO_MAIN_DB) FORCE
 	@$(STAMP) $@ $(ECO_MAIN_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
+$(ECO_HOLD_DB): build/flow/eco_hold.stamp
+	$(call stage,$(OPENROAD) flow/eco.tcl)
+$(ECO_HOLD_DB): export STAGE_DIR := build/eco/hold
+$(ECO_HOLD_DB): export INPUT_DB := $(ECO_MAIN_DB)
+$(ECO_HOLD_DB): export ECO_STEP := hold
+
+build/flow/eco_lite.stamp: $(ECO_HOLD_DB) FORCE
+	@$(STAMP) $@ $(ECO_HOLD_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
 $(ECO_LITE_DB): build/flow/eco_lite.stamp
 	$(call stage,$(OPENROAD) flow/eco.tcl)
 $(ECO_LITE_DB): export STAGE_DIR := build/eco/lite
-$(ECO_LITE_DB): export INPUT_DB := $(ECO_MAIN_DB)
+$(ECO_LITE_DB): export INPUT_DB := $(ECO_HOLD_DB)
 $(ECO_LITE_DB): export ECO_STEP := lite
 
 build/flow/eco.stamp: $(ECO_LITE_DB) FORCE

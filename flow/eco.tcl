@@ -1,6 +1,7 @@
 # ECO on the routed database: slew, setup and hold with SS and FF loaded, so
-# that no hold buffer breaks setup at SS; then hold at FF alone for the lite
-# clock. flow/eco_route.tcl then routes the changed nets.
+# that no hold buffer breaks setup at SS; hold again in a fresh session; then
+# hold at FF alone for the lite clock. flow/eco_route.tcl then routes the
+# changed nets.
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -15,8 +16,11 @@ read_db $::env(INPUT_DB)
 # signoff-5), and an FF session after an SS session saw the nets that the SS
 # session had changed as ideal wires, so its hold buffers cost 360 ps of setup
 # at SS (run signoff-7). Slew, setup and hold are therefore repaired in one
-# session with both corners.
-set ::env(CORNERS) [dict get {main {ss ff} lite ff} $step]
+# session with both corners. Its own reading of hold after the repair was
+# about 20 ps better at FF than a fresh reading of its database (-26.5 and
+# -47.0 ps, run eco-4), so a second session repairs hold again from a fresh
+# reading.
+set ::env(CORNERS) [dict get {main {ss ff} hold {ss ff} lite ff} $step]
 source flow/setup.tcl
 set ::clock_tree_built 1
 source_platform $::env(PLATFORM_DIR)/setRC.tcl
@@ -146,8 +150,12 @@ if {$step eq "main"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffer_removal
     report_slack $out/slack.rpt setup
 }
+if {$step eq "hold"} {
+    set_false_path -from [get_clocks lite_clk]
+    set_false_path -to [get_clocks lite_clk]
+}
 if {$step eq "lite"} {
-    # Hold between core registers is the main session's, which keeps SS setup
+    # Hold between core registers is the main and hold sessions', which keep SS setup
     # in view: repaired here as well, at FF alone, it cost setup at SS again.
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
 }
