@@ -236,7 +236,8 @@ route_settings := $(library_settings) SDC_FUNC SETUP_MARGIN_PS SLEW_MARGIN_PCT H
     ROUTE_LAYER_ADJUSTMENTS CLOCK_ROUTING_LAYERS
 detail_settings := $(library_settings) SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     DETAIL_ROUTE_ITERATIONS
-eco_settings := $(route_settings) DETAIL_ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS PORT_BUFFER
+eco_settings := $(route_settings) DETAIL_ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS PORT_BUFFER \
+    HOLD_CELL_DELAYS_PS
 final_settings := $(library_settings) SDC_FUNC FILL_CELLS
 gds_settings := DESIGN TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS GDS_EMPTY
 export $(sort $(route_settings) $(detail_settings) $(eco_settings) $(final_settings) $(gds_settings))
@@ -271,9 +272,11 @@ $(DETAIL_DB): build/flow/detail.stamp
 $(DETAIL_DB): export STAGE_DIR := build/detail
 $(DETAIL_DB): export INPUT_DB := $(ROUTE_DB)
 
-# ECO on the routed database: SS and FF together, hold again, FF alone for the lite clock, then routing
+# ECO on the routed database: SS and FF together, hold again, hold cells at endpoints, FF alone
+# for the lite clock, then routing
 ECO_MAIN_DB := build/eco/main/$(DESIGN).odb
 ECO_HOLD_DB := build/eco/hold/$(DESIGN).odb
+ECO_ENDPOINT_DB := build/eco/endpoint/$(DESIGN).odb
 ECO_LITE_DB := build/eco/lite/$(DESIGN).odb
 
 build/flow/eco_main.stamp: $(DETAIL_DB) FORCE
@@ -292,12 +295,20 @@ $(ECO_HOLD_DB): export STAGE_DIR := build/eco/hold
 $(ECO_HOLD_DB): export INPUT_DB := $(ECO_MAIN_DB)
 $(ECO_HOLD_DB): export ECO_STEP := hold
 
-build/flow/eco_lite.stamp: $(ECO_HOLD_DB) FORCE
+build/flow/eco_endpoint.stamp: $(ECO_HOLD_DB) FORCE
 	@$(STAMP) $@ $(ECO_HOLD_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
+$(ECO_ENDPOINT_DB): build/flow/eco_endpoint.stamp
+	$(call stage,$(OPENROAD) flow/eco.tcl)
+$(ECO_ENDPOINT_DB): export STAGE_DIR := build/eco/endpoint
+$(ECO_ENDPOINT_DB): export INPUT_DB := $(ECO_HOLD_DB)
+$(ECO_ENDPOINT_DB): export ECO_STEP := endpoint
+
+build/flow/eco_lite.stamp: $(ECO_ENDPOINT_DB) FORCE
+	@$(STAMP) $@ $(ECO_ENDPOINT_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
 $(ECO_LITE_DB): build/flow/eco_lite.stamp
 	$(call stage,$(OPENROAD) flow/eco.tcl)
 $(ECO_LITE_DB): export STAGE_DIR := build/eco/lite
-$(ECO_LITE_DB): export INPUT_DB := $(ECO_HOLD_DB)
+$(ECO_LITE_DB): export INPUT_DB := $(ECO_ENDPOINT_DB)
 $(ECO_LITE_DB): export ECO_STEP := lite
 
 build/flow/eco.stamp: $(ECO_LITE_DB) FORCE
@@ -327,6 +338,11 @@ $(GDS): build/flow/gds.stamp
 	    --lyt build/kit/$(notdir $(LYT_SOURCE)) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) \
 	    --empty '$(GDS_EMPTY)')
 $(GDS): export STAGE_DIR := build/gds
+
+# The HOLD_CELL_DELAYS_PS setting, from the cells' Liberty
+.PHONY: hold-cell-delays
+hold-cell-delays:
+	@LIB_DIR=$(LIB_DIR) $(RUN) sta -no_init -no_splash -exit scripts/hold_cell_delays.tcl
 
 # Clock insertion, skew and port-register spread, one corner a session
 CLOCK_DB ?= $(FINAL_DB)

@@ -126,14 +126,14 @@ Power
 
 The grid ends in M7 straps that run the full height of the block and carry
 the current to both long edges, where the chip's M7 grid meets the block.
-Each rail has a strap 0.544 um wide every 3.2 um, and VSS and VDD alternate
-every 1.6 um. In R0 the first strap is VSS with its west edge at x = 2.888
-um, the first VDD strap is at x = 4.488 um, and the last strap is VSS at
-x = 518.088 um. There are thus 162 VSS straps and 161 VDD straps. Every strap
+Each rail has a strap 0.544 um wide every 1.6 um, and VSS and VDD alternate
+every 0.8 um. In R0 the first strap is VSS with its west edge at x = 2.888
+um, the first VDD strap is at x = 3.688 um, and the last strap is VSS at
+x = 518.088 um. There are thus 323 VSS straps and 322 VDD straps. Every strap
 has a feed point at each end, a square M7 pin of 0.544 um on the north and on
-the south edge, 646 feed points in all. Nothing else feeds the grid. In MY and
-R180 the strap positions mirror, and the first VSS strap then lies 2.090 um
-from the west edge of the placed block. MX keeps them where they are in R0.
+the south edge, 1,290 feed points in all. Nothing else feeds the grid. In MY
+and R180 the strap positions mirror, and the first VSS strap then lies 2.090
+um from the west edge of the placed block. MX keeps them where they are in R0.
 
 The same current flows in VDD and in VSS. The figures available are these:
 

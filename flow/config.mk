@@ -133,6 +133,10 @@ DETAIL_ROUTE_ITERATIONS := 64
 # ECO: margins on the extracted wires, for the routing that follows
 ECO_SETUP_MARGIN_PS := 10
 ECO_HOLD_MARGIN_PS := 10
+# Delay of each hold cell at FF (0.6 fF, 10 ps input slew) and at SS (1.5 fF,
+# 80 ps input slew) in ps, from the cells' Liberty by make hold-cell-delays
+HOLD_CELL_DELAYS_PS := HB1xp67_ASAP7_75t_L 12.4 43.7 HB2xp67_ASAP7_75t_L 19.4 64.1 \
+    HB3xp67_ASAP7_75t_L 27.2 82.7 HB4xp67_ASAP7_75t_L 36.3 100.5
 
 # Final
 # Decap after routing can break spacing to the wires: plain fillers only, one

@@ -20,7 +20,7 @@ read_db $::env(INPUT_DB)
 # about 20 ps better at FF than a fresh reading of its database (-26.5 and
 # -47.0 ps, run eco-4), so a second session repairs hold again from a fresh
 # reading.
-set ::env(CORNERS) [dict get {main {ss ff} hold {ss ff} lite ff} $step]
+set ::env(CORNERS) [dict get {main {ss ff} hold {ss ff} endpoint {ss ff} lite ff} $step]
 source flow/setup.tcl
 set ::clock_tree_built 1
 source_platform $::env(PLATFORM_DIR)/setRC.tcl
@@ -150,17 +150,89 @@ if {$step eq "main"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffer_removal
     report_slack $out/slack.rpt setup
 }
-if {$step eq "hold"} {
+if {$step in {hold endpoint}} {
     set_false_path -from [get_clocks lite_clk]
     set_false_path -to [get_clocks lite_clk]
 }
 if {$step eq "lite"} {
-    # Hold between core registers is the main and hold sessions', which keep SS setup
-    # in view: repaired here as well, at FF alone, it cost setup at SS again.
+    # Hold between core registers is the main, hold and endpoint sessions', which keep
+    # SS setup in view: repaired here as well, at FF alone, it cost setup at SS again.
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
-    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+if {$step eq "endpoint"} {
+    # Hold buffers at the endpoints
+    # The hold repair stops on endpoints such as the tracker's bit_was_set
+    # (RSZ-0064), although their setup slack at SS has room (+112 ps for a
+    # -27 ps hold miss at FF, run eco-4). Each endpoint still short of the
+    # margin gets one or two delay cells right before its pin, which delay its
+    # own paths only. The cells are chosen from this reading, before any edit,
+    # by their delay at FF on a light load and a fast slew, and at SS on a
+    # heavier load and a slow slew, so that neither is overstated.
+    set delays {}
+    foreach {cell ff ss} $::env(HOLD_CELL_DELAYS_PS) {
+        lappend delays [list $cell $ff $ss]
+    }
+    set options {}
+    foreach first $delays {
+        lappend options [list [list [lindex $first 0]] [lindex $first 1] [lindex $first 2]]
+        foreach second $delays {
+            lappend options [list [list [lindex $first 0] [lindex $second 0]] \
+                [expr {[lindex $first 1] + [lindex $second 1]}] [expr {[lindex $first 2] + [lindex $second 2]}]]
+        }
+    }
+    set options [lsort -real -index 2 $options]
+    set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_HOLD_MARGIN_PS)]
+    # Any later timing query frees the path ends, so their pins are taken first.
+    set pins {}
+    foreach path_end $ends {
+        lappend pins [[$path_end path] pin]
+    }
+    set plan {}
+    set ports 0
+    foreach pin $pins {
+        if {[$pin is_top_level_port]} {
+            incr ports
+            continue
+        }
+        set need [expr {$::env(ECO_HOLD_MARGIN_PS) - [get_property $pin slack_min]}]
+        set room [expr {[get_property $pin slack_max] - $::env(ECO_SETUP_MARGIN_PS)}]
+        set choice ""
+        foreach option $options {
+            lassign $option cells ff ss
+            if {$ss > $room} {
+                break
+            }
+            set choice $cells
+            if {$ff >= $need} {
+                break
+            }
+        }
+        if {$choice ne ""} {
+            lappend plan [get_full_name $pin] $choice $need $room
+        }
+    }
+    set endpoint_buffers 0
+    set report [open $out/endpoints.rpt w]
+    foreach {name cells need room} $plan {
+        puts $report [format "%s need %.1f ps room %.1f ps: %s" $name $need $room $cells]
+        set load [get_pins $name]
+        foreach cell $cells {
+            set buffer "endpoint_hold_$endpoint_buffers"
+            insert_buffer -buffer_cell $cell -load_pins $load -buffer_name $buffer -net_name ${buffer}_net
+            # The command appends a number to the name, so the new cell is found as the load's driver.
+            set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+            set load [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+            incr endpoint_buffers
+        }
+    }
+    close $report
+    puts "eco: [llength $pins] endpoints under the hold margin, [expr {[llength $plan] / 4}] given \
+        $endpoint_buffers buffers, $ports at ports left alone"
+} else {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+        -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+}
 report_slack $out/slack.rpt repaired
 
 # Legalize only what changed
