@@ -138,6 +138,14 @@ if {$step eq "main"} {
 # Repair
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 if {$step eq "main"} {
+    # Tie cells
+    # Synthesis maps each constant to one tie cell for the whole design, and
+    # the TIELO cell drove 30 loads across 270 um of the strip with an 826 ps
+    # slew (run eco-4). Each load now gets a tie cell of its own beside it.
+    foreach {cell port} [concat $::env(TIE_LOW) $::env(TIE_HIGH)] {
+        set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+        repair_tie_fanout $library/$cell/$port
+    }
     repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
     # Repair-session exceptions only; the SDC is unchanged. With both corners
     # loaded, the lite clock's latency at SS reads about 195 ps short, and its
@@ -183,19 +191,21 @@ if {$step eq "endpoint"} {
     set options [lsort -real -index 2 $options]
     set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $::env(ECO_HOLD_MARGIN_PS)]
-    # Any later timing query frees the path ends, so their pins are taken first.
+    # Any later timing query frees the path ends, so their pins and slacks,
+    # the worst of both corners, are taken first. A pin's slack property is
+    # the first corner's, SS, which gives the setup room.
     set pins {}
     foreach path_end $ends {
-        lappend pins [[$path_end path] pin]
+        lappend pins [[$path_end path] pin] [sta::time_sta_ui [$path_end slack]]
     }
     set plan {}
     set ports 0
-    foreach pin $pins {
+    foreach {pin hold} $pins {
         if {[$pin is_top_level_port]} {
             incr ports
             continue
         }
-        set need [expr {$::env(ECO_HOLD_MARGIN_PS) - [get_property $pin slack_min]}]
+        set need [expr {$::env(ECO_HOLD_MARGIN_PS) - $hold}]
         set room [expr {[get_property $pin slack_max] - $::env(ECO_SETUP_MARGIN_PS)}]
         set choice ""
         foreach option $options {
@@ -227,7 +237,7 @@ if {$step eq "endpoint"} {
         }
     }
     close $report
-    puts "eco: [llength $pins] endpoints under the hold margin, [expr {[llength $plan] / 4}] given \
+    puts "eco: [expr {[llength $pins] / 2}] endpoints under the hold margin, [expr {[llength $plan] / 4}] given \
         $endpoint_buffers buffers, $ports at ports left alone"
 } else {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
