@@ -380,7 +380,7 @@ signoff: $(GDS) $(FINAL_FILES)
 	$(MAKE) signoff-checks
 
 signoff-run:
-	signoff run signoff/tbr.toml --out build/signoff/tbr
+	signoff run signoff/tbr.toml -j $(THREADS) --out build/signoff/tbr
 
 signoff-checks:
 	@mkdir -p build/signoff
