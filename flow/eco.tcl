@@ -146,6 +146,11 @@ if {$step eq "main"} {
         set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
         repair_tie_fanout $library/$cell/$port
     }
+    # The tie repair leaves the estimator's state stale (EST-0104 in the next
+    # repair), so every net is estimated again and the routed wires read over
+    # the estimates once more.
+    estimate_parasitics -placement
+    read_spef $out/routed.spef
     repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
     # Repair-session exceptions only; the SDC is unchanged. With both corners
     # loaded, the lite clock's latency at SS reads about 195 ps short, and its
