@@ -272,10 +272,9 @@ $(DETAIL_DB): build/flow/detail.stamp
 $(DETAIL_DB): export STAGE_DIR := build/detail
 $(DETAIL_DB): export INPUT_DB := $(ROUTE_DB)
 
-# ECO on the routed database: SS and FF together, hold again, hold cells at endpoints, FF alone
-# for the lite clock, then routing
+# ECO on the routed database: SS and FF together, hold cells at endpoints, FF alone for the
+# lite clock, then routing
 ECO_MAIN_DB := build/eco/main/$(DESIGN).odb
-ECO_HOLD_DB := build/eco/hold/$(DESIGN).odb
 ECO_ENDPOINT_DB := build/eco/endpoint/$(DESIGN).odb
 ECO_LITE_DB := build/eco/lite/$(DESIGN).odb
 
@@ -287,20 +286,12 @@ $(ECO_MAIN_DB): export STAGE_DIR := build/eco/main
 $(ECO_MAIN_DB): export INPUT_DB := $(DETAIL_DB)
 $(ECO_MAIN_DB): export ECO_STEP := main
 
-build/flow/eco_hold.stamp: $(ECO_MAIN_DB) FORCE
+build/flow/eco_endpoint.stamp: $(ECO_MAIN_DB) FORCE
 	@$(STAMP) $@ $(ECO_MAIN_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
-$(ECO_HOLD_DB): build/flow/eco_hold.stamp
-	$(call stage,$(OPENROAD) flow/eco.tcl)
-$(ECO_HOLD_DB): export STAGE_DIR := build/eco/hold
-$(ECO_HOLD_DB): export INPUT_DB := $(ECO_MAIN_DB)
-$(ECO_HOLD_DB): export ECO_STEP := hold
-
-build/flow/eco_endpoint.stamp: $(ECO_HOLD_DB) FORCE
-	@$(STAMP) $@ $(ECO_HOLD_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
 $(ECO_ENDPOINT_DB): build/flow/eco_endpoint.stamp
 	$(call stage,$(OPENROAD) flow/eco.tcl)
 $(ECO_ENDPOINT_DB): export STAGE_DIR := build/eco/endpoint
-$(ECO_ENDPOINT_DB): export INPUT_DB := $(ECO_HOLD_DB)
+$(ECO_ENDPOINT_DB): export INPUT_DB := $(ECO_MAIN_DB)
 $(ECO_ENDPOINT_DB): export ECO_STEP := endpoint
 
 build/flow/eco_lite.stamp: $(ECO_ENDPOINT_DB) FORCE

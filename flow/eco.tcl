@@ -1,7 +1,7 @@
-# ECO on the routed database: slew, setup and hold with SS and FF loaded, so
-# that no hold buffer breaks setup at SS; hold again in a fresh session; then
-# hold at FF alone for the lite clock. flow/eco_route.tcl then routes the
-# changed nets.
+# ECO on the routed database: ties, slew and setup with SS and FF loaded; then
+# hold cells at the endpoints from a fresh reading of both corners; then hold
+# at FF alone for the lite clock. flow/eco_route.tcl then routes the changed
+# nets.
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -10,17 +10,16 @@ set step $::env(ECO_STEP)
 read_db $::env(INPUT_DB)
 # With both corners loaded, the lite clock's latency at FF is read on the slow
 # corner's delays, and the repair chased hold misses of 130 ps on the register
-# port that neither corner has (run eco-1). The main session therefore leaves
-# the lite clock's hold to a session of FF alone. An FF session alone for
-# every path let hold buffers cost up to 583 ps of setup at SS (run
-# signoff-5), and an FF session after an SS session saw the nets that the SS
-# session had changed as ideal wires, so its hold buffers cost 360 ps of setup
-# at SS (run signoff-7). Slew, setup and hold are therefore repaired in one
-# session with both corners. Its own reading of hold after the repair was
-# about 20 ps better at FF than a fresh reading of its database (-26.5 and
-# -47.0 ps, run eco-4), so a second session repairs hold again from a fresh
-# reading.
-set ::env(CORNERS) [dict get {main {ss ff} hold {ss ff} endpoint {ss ff} lite ff} $step]
+# port that neither corner has (run eco-1), so the lite clock's hold is left
+# to a session of FF alone. Slew and setup are repaired with both corners: an
+# FF session alone let hold buffers cost up to 583 ps of setup at SS (run
+# signoff-5), and a session after another read the nets that the first had
+# changed as ideal wires (run signoff-7). OpenROAD's hold repair put delay
+# cells at the drivers of long nets whose routed wires were up to six times
+# the estimate: an HB4 drove 60 fF to a context-store pin with a 1.2 ns slew,
+# and setup at SS fell to -542.6 ps (run signoff-8). Core hold is therefore
+# mended at the endpoints only, from a fresh reading of both corners.
+set ::env(CORNERS) [dict get {main {ss ff} endpoint {ss ff} lite ff} $step]
 source flow/setup.tcl
 set ::clock_tree_built 1
 source_platform $::env(PLATFORM_DIR)/setRC.tcl
@@ -154,33 +153,30 @@ if {$step eq "main"} {
     repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
     # Repair-session exceptions only; the SDC is unchanged. With both corners
     # loaded, the lite clock's latency at SS reads about 195 ps short, and its
-    # paths showed a setup miss of -106 ps that SS alone reads as +90 ps. The
-    # hold repair undoes a buffer only when it makes the worst setup slack
-    # worse, so behind that false worst path it let real paths fall to -119 ps
-    # at SS (run eco-3). The lite clock's paths are left to the lite session.
+    # paths showed a setup miss of -106 ps that SS alone reads as +90 ps (run
+    # eco-3). The lite clock's paths are left out here.
     set_false_path -from [get_clocks lite_clk]
     set_false_path -to [get_clocks lite_clk]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffer_removal
-    report_slack $out/slack.rpt setup
 }
-if {$step in {hold endpoint}} {
+if {$step eq "endpoint"} {
     set_false_path -from [get_clocks lite_clk]
     set_false_path -to [get_clocks lite_clk]
 }
 if {$step eq "lite"} {
-    # Hold between core registers is the main, hold and endpoint sessions', which keep
-    # SS setup in view: repaired here as well, at FF alone, it cost setup at SS again.
+    # Hold between core registers is the endpoint session's, which keeps SS
+    # setup in view: repaired here as well, at FF alone, it cost setup at SS.
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
 }
 if {$step eq "endpoint"} {
-    # Hold buffers at the endpoints
-    # The hold repair stops on endpoints such as the tracker's bit_was_set
-    # (RSZ-0064), although their setup slack at SS has room (+112 ps for a
-    # -27 ps hold miss at FF, run eco-4). Each endpoint still short of the
-    # margin gets one or two delay cells right before its pin, which delay its
-    # own paths only. The cells are chosen from this reading, before any edit,
-    # by their delay at FF on a light load and a fast slew, and at SS on a
-    # heavier load and a slow slew, so that neither is overstated.
+    # Hold cells at the endpoints
+    # Each endpoint under the hold margin gets up to three delay cells right
+    # at its pin, which delay its own paths only and drive only that pin. The
+    # hold repair stopped on endpoints whose setup at SS had room (+112 ps for
+    # a -27 ps hold miss at FF, run eco-4). The cells are chosen from this
+    # reading, before any edit, by their delay at FF on a light load and a
+    # fast slew, and at SS on a heavier load and a slow slew, so that neither
+    # is overstated.
     set delays {}
     foreach {cell ff ss} $::env(HOLD_CELL_DELAYS_PS) {
         lappend delays [list $cell $ff $ss]
@@ -191,6 +187,11 @@ if {$step eq "endpoint"} {
         foreach second $delays {
             lappend options [list [list [lindex $first 0] [lindex $second 0]] \
                 [expr {[lindex $first 1] + [lindex $second 1]}] [expr {[lindex $first 2] + [lindex $second 2]}]]
+            foreach third $delays {
+                lappend options [list [list [lindex $first 0] [lindex $second 0] [lindex $third 0]] \
+                    [expr {[lindex $first 1] + [lindex $second 1] + [lindex $third 1]}] \
+                    [expr {[lindex $first 2] + [lindex $second 2] + [lindex $third 2]}]]
+            }
         }
     }
     set options [lsort -real -index 2 $options]
@@ -232,9 +233,14 @@ if {$step eq "endpoint"} {
     foreach {name cells need room} $plan {
         puts $report [format "%s need %.1f ps room %.1f ps: %s" $name $need $room $cells]
         set load [get_pins $name]
+        set box [[sta::sta_to_db_pin $load] getBBox]
+        set micron [$block getDbUnitsPerMicron]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
         foreach cell $cells {
             set buffer "endpoint_hold_$endpoint_buffers"
-            insert_buffer -buffer_cell $cell -load_pins $load -buffer_name $buffer -net_name ${buffer}_net
+            insert_buffer -buffer_cell $cell -load_pins $load -buffer_name $buffer -net_name ${buffer}_net \
+                -location $location
             # The command appends a number to the name, so the new cell is found as the load's driver.
             set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
             set load [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
@@ -244,9 +250,9 @@ if {$step eq "endpoint"} {
     close $report
     puts "eco: [expr {[llength $pins] / 2}] endpoints under the hold margin, [expr {[llength $plan] / 4}] given \
         $endpoint_buffers buffers, $ports at ports left alone"
-} else {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
-        -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+}
+if {$step eq "lite"} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 }
 report_slack $out/slack.rpt repaired
 
