@@ -612,11 +612,16 @@ corner). M7 has about 0.40 ohm a square. A strap fed at both ends over the
 115 um height carries its share of the current to the nearer edge, so a strap
 of width ``w`` at a pitch ``p`` per rail drops about 1.2 mV x ``p``/``w``. The
 widest legal M7 width is 0.544 um, so straps every 4.6 um per rail would drop
-about 10.5 mV, 1.5% of 0.70 V, and take a quarter of M7. The grid uses 3.2 um
-per rail, which drops about 7 mV (1.0%) and takes a third of M7, because the
-sign-off analysis draws more than the planned current (see the run records).
-M6 and below share the rest of the 2.5% budget. The SRAMs' supply pins are M4 stripes across
-each macro, reached by M5 straps every 2.16 um over the macros. The IR
+about 10.5 mV, 1.5% of 0.70 V, and take a quarter of M7. The grid uses 1.6 um
+per rail, which drops about 3.5 mV (0.5%) and takes two thirds of M7, since
+signals use under 2% of M7. At 3.2 um per rail the sign-off analysis, which
+draws more than the planned current, measured 3.00% on VSS (run signoff-7).
+M6 and below share the rest of the 2.5% budget. The M1 rails are thin
+(18 nm), and a strong cell at a rail end far from a via stack drops several
+millivolts on the rail alone, so the M5 straps run every 2.7 um per rail and
+put a stack within 1.4 um of every rail end. The SRAMs' supply pins are M4
+stripes across each macro, reached by M5 straps every 2.16 um over the
+macros. The IR
 analysis feeds the grid at the M7 strap ends alone and reports each rail. The
 2.5% is of the 0.70 V supply at the typical corner.
 
