@@ -21,6 +21,9 @@ eco-2      ECO routing trial n/a      n/a      n/a    n/a      n/a   n/a     n/a
 signoff-5  part of sign-off  -0.583   -930.2   +0.009 0        0     n/a     n/a
 signoff-6  ECO FF session    n/a      n/a      n/a    n/a      n/a   n/a     n/a
 signoff-7  sign-off, parts   -0.360   -176.9   -0.028 0        0     n/a     120,524
+eco-3      ECO repair        -0.119   -15.47   n/a    n/a      n/a   n/a     n/a
+eco-4      ECO repair        +0.011   0.00     -0.046 n/a      n/a   n/a     n/a
+signoff-8  final stage       -0.543   -69.39   +0.015 0        0     n/a     n/a
 ========== ================= ======== ======== ====== ======== ===== ======= ========
 
 Cells are the synthesized count for global-1, the placed standard cells,
@@ -48,3 +51,9 @@ and FF), the TNS is the flow's final report at SS, DRC is sign-off's deck on
 the GDS, and the cells are the routed database's standard cells without
 fill and taps. Its sign-off checks were run in three folders side by side
 (see its record).
+
+The eco-3 and eco-4 slacks are fresh readings of the ECO databases (the SPEF
+of the routed wires, placement estimates for the changed nets): setup at SS
+alone, hold at FF alone. For signoff-8 the slacks are the flow's final
+report at SS (hold at SS only) and DRC is the router's count; its sign-off
+was not run.
