@@ -71,25 +71,31 @@ Closed since run signoff-4:
   budgets count from the register nearest the mean on routed wires (65 ps
   off before, run signoff-6).
 
+Since release 1.0 the flow has changed as follows, and the table above
+still gives run signoff-7's figures:
+
+- The ECO stage repairs ties, slew and setup in one session with SS and FF
+  loaded, with nets that it changes estimated from placement instead of read
+  as ideal (the cause of signoff-7's setup miss), and the lite clock's paths
+  left out of that session, since two loaded corners read its SS latency
+  195 ps short (run eco-3).
+- Core hold is mended by delay cells placed at each endpoint's pin, chosen
+  by their delay at FF against the endpoint's setup room at SS. OpenROAD's
+  hold repair had put HB4 cells at the drivers of long nets, and setup after
+  routing fell to -542.6 ps (runs eco-4, signoff-8).
+- Each constant load gets a tie cell of its own. The data-slew misses of runs
+  signoff-4 and signoff-7 were the loads of one TIELO cell shared over 270 um
+  (run eco-4).
+- The grid has M7 straps every 1.6 um per rail and M5 straps every 2.7 um.
+  On signoff-7's placement and instance power, OpenROAD's drop analysis gave
+  1.55% on VSS, against 3.00% with the first grid (run ir-1).
+
 Open, with figures in `signoff/pending`:
 
-- Setup. The ECO stage's hold repair at FF still costs setup at SS: in run
-  signoff-7 a hold buffer on `tracker_read_valid`, the most critical net of
-  the tracker, and one at an entry register give -359.9 ps at SS (TNS
-  -176.9 ns, flow's final report). The FF session saw SS beside it, but the
-  nets that the SS session had changed had no wires there and read as ideal,
-  so the path looked about 240 ps faster than it is. The next step is one
-  session for slew, setup and hold with both corners loaded, so that no
-  repaired net is ideal to a later repair.
-- Hold: -27.6 ps at FF (5 endpoints) and -2.3 ps at TT (1), led by
-  `u_tracker.g_entry[6].u_entry.bit_was_set`, where the FF hold path and the
-  SS setup path leave no room for each other.
+- Setup, hold, data slew and IR drop, each with a change above that
+  sign-off has not yet judged.
 - The register skew of the clock report, led by the tracker entries' gated
   branches, which routing makes late.
-- IR drop: 2.53% on VDD and 3.00% on VSS against 2.5%, worst beside the
-  register files at the west end.
-- Data slew: worst 894.6 ps at SS against 320 ps, on nets that the ECO's slew
-  repair did not reach; cause not yet found.
 - The run record (`runs/signoff.csv` has not been written) and the release
   bars.
 
