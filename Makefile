@@ -272,10 +272,11 @@ $(DETAIL_DB): build/flow/detail.stamp
 $(DETAIL_DB): export STAGE_DIR := build/detail
 $(DETAIL_DB): export INPUT_DB := $(ROUTE_DB)
 
-# ECO on the routed database: SS and FF together, hold cells at endpoints, FF alone for the
-# lite clock, then routing
+# ECO on the routed database: SS and FF together, hold cells at endpoints twice, FF alone for
+# the lite clock, then routing
 ECO_MAIN_DB := build/eco/main/$(DESIGN).odb
 ECO_ENDPOINT_DB := build/eco/endpoint/$(DESIGN).odb
+ECO_ENDPOINT2_DB := build/eco/endpoint2/$(DESIGN).odb
 ECO_LITE_DB := build/eco/lite/$(DESIGN).odb
 
 build/flow/eco_main.stamp: $(DETAIL_DB) FORCE
@@ -294,12 +295,20 @@ $(ECO_ENDPOINT_DB): export STAGE_DIR := build/eco/endpoint
 $(ECO_ENDPOINT_DB): export INPUT_DB := $(ECO_MAIN_DB)
 $(ECO_ENDPOINT_DB): export ECO_STEP := endpoint
 
-build/flow/eco_lite.stamp: $(ECO_ENDPOINT_DB) FORCE
+build/flow/eco_endpoint2.stamp: $(ECO_ENDPOINT_DB) FORCE
 	@$(STAMP) $@ $(ECO_ENDPOINT_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
+$(ECO_ENDPOINT2_DB): build/flow/eco_endpoint2.stamp
+	$(call stage,$(OPENROAD) flow/eco.tcl)
+$(ECO_ENDPOINT2_DB): export STAGE_DIR := build/eco/endpoint2
+$(ECO_ENDPOINT2_DB): export INPUT_DB := $(ECO_ENDPOINT_DB)
+$(ECO_ENDPOINT2_DB): export ECO_STEP := endpoint
+
+build/flow/eco_lite.stamp: $(ECO_ENDPOINT2_DB) FORCE
+	@$(STAMP) $@ $(ECO_ENDPOINT2_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
 $(ECO_LITE_DB): build/flow/eco_lite.stamp
 	$(call stage,$(OPENROAD) flow/eco.tcl)
 $(ECO_LITE_DB): export STAGE_DIR := build/eco/lite
-$(ECO_LITE_DB): export INPUT_DB := $(ECO_ENDPOINT_DB)
+$(ECO_LITE_DB): export INPUT_DB := $(ECO_ENDPOINT2_DB)
 $(ECO_LITE_DB): export ECO_STEP := lite
 
 build/flow/eco.stamp: $(ECO_LITE_DB) FORCE

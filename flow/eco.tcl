@@ -171,7 +171,11 @@ if {$step eq "lite"} {
 if {$step eq "endpoint"} {
     # Hold cells at the endpoints
     # Each endpoint under the hold margin gets up to three delay cells right
-    # at its pin, which delay its own paths only and drive only that pin. The
+    # at its pin, which delay its own paths only and drive only that pin. A
+    # second session does the same from a fresh reading of the first's
+    # database, since the cells' delays on their placed wires differ from the
+    # table (FF hold -34.9 ps and TNS -1.43 ns after one session, run
+    # signoff-9). The
     # hold repair stopped on endpoints whose setup at SS had room (+112 ps for
     # a -27 ps hold miss at FF, run eco-4). The cells are chosen from this
     # reading, before any edit, by their delay at FF on a light load and a
@@ -213,15 +217,21 @@ if {$step eq "endpoint"} {
         }
         set need [expr {$::env(ECO_HOLD_MARGIN_PS) - $hold}]
         set room [expr {[get_property $pin slack_max] - $::env(ECO_SETUP_MARGIN_PS)}]
+        # The least SS delay that meets the need, else the most FF delay that fits.
         set choice ""
+        set best 0.0
         foreach option $options {
             lassign $option cells ff ss
             if {$ss > $room} {
                 break
             }
-            set choice $cells
             if {$ff >= $need} {
+                set choice $cells
                 break
+            }
+            if {$ff > $best} {
+                set choice $cells
+                set best $ff
             }
         }
         if {$choice ne ""} {
@@ -238,7 +248,7 @@ if {$step eq "endpoint"} {
         set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
             [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
         foreach cell $cells {
-            set buffer "endpoint_hold_$endpoint_buffers"
+            set buffer "[file tail $out]_hold_$endpoint_buffers"
             insert_buffer -buffer_cell $cell -load_pins $load -buffer_name $buffer -net_name ${buffer}_net \
                 -location $location
             # The command appends a number to the name, so the new cell is found as the load's driver.
