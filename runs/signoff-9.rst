@@ -55,7 +55,7 @@ their placed wires fall below the table's (an HB1 read 10.1 ps where the
 table gives 12.4 ps). The chain now runs the endpoint session twice, the
 second from a fresh reading of the first's database, and a cell choice that
 cannot meet the need takes the most FF delay that fits the room (commit
-after 203f0b3). A trial of that second session on this run's database is
+6c594a3). A trial of that second session on this run's database is
 below.
 
 ECO routing

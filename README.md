@@ -80,9 +80,12 @@ still gives run signoff-7's figures:
   left out of that session, since two loaded corners read its SS latency
   195 ps short (run eco-3).
 - Core hold is mended by delay cells placed at each endpoint's pin, chosen
-  by their delay at FF against the endpoint's setup room at SS. OpenROAD's
-  hold repair had put HB4 cells at the drivers of long nets, and setup after
-  routing fell to -542.6 ps (runs eco-4, signoff-8).
+  by their delay at FF against the endpoint's setup room at SS, in two
+  sessions. OpenROAD's hold repair had put HB4 cells at the drivers of long
+  nets, and setup after routing fell to -542.6 ps (runs eco-4, signoff-8).
+  With one such session, run signoff-9's ECO database read setup +11.8 ps at
+  SS and hold -34.9 ps (TNS -1.43 ns) at FF before its routing, which had not
+  ended at the stop.
 - Each constant load gets a tie cell of its own. The data-slew misses of runs
   signoff-4 and signoff-7 were the loads of one TIELO cell shared over 270 um
   (run eco-4).
