@@ -62,5 +62,7 @@ ECO routing
 -----------
 
 All signal wires were removed and the design routed from the guides on ten
-threads. After pin access and the first iteration (45,287 violations) it was
-stopped with the session.
+threads. After two iterations (45,287 and 11,192 violations) it was stopped
+by hand: the database it routed had been superseded by the second endpoint
+session, and the routing, final stage and sign-off could not have ended
+before the session's stop.
