@@ -66,3 +66,22 @@ threads. After two iterations (45,287 and 11,192 violations) it was stopped
 by hand: the database it routed had been superseded by the second endpoint
 session, and the routing, final stage and sign-off could not have ended
 before the session's stop.
+
+Second endpoint session (trial)
+-------------------------------
+
+The endpoint step of commit 6c594a3 was run by hand on this run's ECO
+database (after its lite session), as the chain's second endpoint session
+would run. It found 1,225 endpoints under the margin in its fresh reading of
+both corners and put 1,217 cells at 1,216 of them. Read afresh::
+
+    SS alone: setup +11.8 ps (no negative slack), hold +15.1 ps
+    FF alone: hold -23.9 ps, TNS -0.24 ns
+
+The endpoints left at FF are tracker entry registers whose setup room at SS
+is about what their hold at FF needs (``u_tracker.entry_data[535]``: 45.1 ps
+needed at FF, 45.4 ps of room at SS), so the hold and setup margins there
+depend on the clock skew between the entries' gated branches and the free
+tree, which the clock report gives as the open skew item. The trial's
+database also ran the lite clock's hold before it, which the chain runs
+after; its lite paths are not affected by core endpoint cells.
