@@ -46,9 +46,12 @@ Read afresh (the SPEF of the routed wires, placement estimates for the
 changed nets), the ECO database gives at SS alone setup +11.8 ps with no
 negative slack and hold -25.1 ps (TNS -0.09 ns, scan-in pins of tracker
 entries), and at FF alone hold -34.9 ps (TNS -1.43 ns), led by tracker entry
-registers and ``loader_write_data[37]/SI``. Two pins, ``place19918/A`` and
-``_151096_/B``, read 422 to 431 ps of slew at both corners; they were not
-traced before the stop.
+registers and ``loader_write_data[37]/SI``. Pins such as ``place19918/A`` and
+``_151096_/B`` read 422 to 431 ps of slew at both corners. They are loads of
+one net, ``net19856``: a BUFx10 (``place19919`` at (288, 63) um) drives 23
+loads 25 to 40 um east with 34.3 fF of routed wire, so the slew is taken on
+the wire's resistance at the far loads while the driver's own slew is low.
+The net was not changed by the ECO, whose slew repair did not act on it.
 
 One endpoint session therefore leaves hold short at FF: the cells' delays on
 their placed wires fall below the table's (an HB1 read 10.1 ps where the
