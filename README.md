@@ -97,6 +97,11 @@ Open, with figures in `signoff/pending`:
 
 - Setup, hold, data slew and IR drop, each with a change above that
   sign-off has not yet judged.
+- Hold at FF on tracker entry registers whose setup room at SS is about
+  what their hold needs (-23.9 ps, TNS -0.24 ns, in a fresh reading of run
+  signoff-9's ECO database after two endpoint sessions).
+- Data slew of about 422 ps on the loads of one net with 34.3 fF of routed
+  wire (run signoff-9), which the ECO's slew repair does not act on.
 - The register skew of the clock report, led by the tracker entries' gated
   branches, which routing makes late.
 - The run record (`runs/signoff.csv` has not been written) and the release
