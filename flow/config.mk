@@ -94,6 +94,10 @@ SCAN_PLACE_OVERFLOW := 0.3
 SETUP_MARGIN_PS := 0
 # Share of the slew and load limits that repair keeps free for routing
 SLEW_MARGIN_PCT := 20
+# The cells' slew limit: default_max_transition of the SS and FF Liberty
+SLEW_LIMIT_PS := 320
+# Buffer that the ECO puts before loads of a routed wire that are over the margin
+SLEW_BUFFER := BUFx4_ASAP7_75t_L
 # Buffer beside every port but the clock
 PORT_BUFFER := BUFx4_ASAP7_75t_L
 MIN_ROUTING_LAYER := M2
@@ -133,6 +137,9 @@ DETAIL_ROUTE_ITERATIONS := 64
 # ECO: margins on the extracted wires, for the routing that follows
 ECO_SETUP_MARGIN_PS := 10
 ECO_HOLD_MARGIN_PS := 10
+# Factor on the platform's wire resistance and capacitance per micron for the
+# ECO's slew repair, whose nets are routed only after the ECO sessions
+ECO_WIRE_RC_SCALE := 2
 # Delay of each hold cell at FF (0.6 fF, 10 ps input slew) and at SS (1.5 fF,
 # 80 ps input slew) in ps, from the cells' Liberty by make hold-cell-delays
 HOLD_CELL_DELAYS_PS := HB1xp67_ASAP7_75t_L 12.4 43.7 HB2xp67_ASAP7_75t_L 19.4 64.1 \

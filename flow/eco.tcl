@@ -32,6 +32,23 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 set out $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
+# Wire resistance and capacitance per micron for estimates, at a factor of the
+# platform's
+proc scale_wire_rc {factor} {
+    set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set scaled {}
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind r c]} {
+            set_wire_rc $kind -resistance [expr {$factor * $r}] -capacitance [expr {$factor * $c}]
+            lappend scaled $kind
+        }
+    }
+    close $stream
+    if {[lsort $scaled] ne {-clock -signal}} {
+        error "eco: the platform's wire RC lines were not found as expected: $scaled"
+    }
+}
+
 proc report_slack {file label} {
     set report [open $file a]
     puts $report [format "%s: setup %.1f ps, tns %.1f ps, hold %.1f ps, tns %.1f ps" $label \
@@ -150,7 +167,74 @@ if {$step eq "main"} {
     # the estimates once more.
     estimate_parasitics -placement
     read_spef $out/routed.spef
+    # The slew repair's buffers are placed by Steiner estimates. In run
+    # signoff-9 their nets came out of routing with 2.2 times the estimated
+    # wire at the 99th percentile (one 3.3 times: 62.7 fF to 11 loads, 1,015 ps
+    # of slew and setup -295.5 ps at SS), while nets at large matched their
+    # estimate (median 1.02). The slew repair therefore plans its buffers on
+    # ECO_WIRE_RC_SCALE times the platform's wire resistance and capacitance;
+    # the setup repair works on the platform's figures, since taken at twice
+    # them on every net that it resized, it ran setup from -138 to -456 ps
+    # (run eco-5).
+    scale_wire_rc $::env(ECO_WIRE_RC_SCALE)
     repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+    # Slew on routed wires
+    # repair_design buffers a net by its Steiner estimate. The loads of
+    # net19856, a BUFx10 with 34.3 fF of routed wire to 23 loads 25 to 40 um
+    # east, read 422 ps on the wire's resistance while the driver read 19 ps,
+    # and the repair left it (run signoff-9). Each net whose loads read over
+    # the margin gets a buffer at the centre of those loads, which then drives
+    # them. In the tracker entries' gated branches the nets of the second
+    # level run to a dozen leaf buffers across the strip: the far leaves of
+    # entry 6 read 350 ps of slew and arrived 117 ps after their driver, and
+    # with a clock buffer at their centre they read under 100 ps and arrived
+    # 20 to 30 ps sooner, by the estimate of the new nets (run signoff-9's
+    # routed database). A clock net gets a clock buffer, and the net that it
+    # drives stays a clock net. The session keeps the margin as its slew
+    # limit; the SDC is unchanged.
+    set_max_transition [expr {$::env(SLEW_LIMIT_PS) * (100 - $::env(SLEW_MARGIN_PCT)) / 100.0}] [current_design]
+    report_check_types -max_slew -violators > $out/wire_slew.rpt
+    set slow {}
+    set report [open $out/wire_slew.rpt]
+    foreach line [split [read $report] "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+            # Ports are the port buffers' loads and drivers, and stay as they are.
+            set load [get_pins -quiet $name]
+            if {$load eq "" || [get_property $load direction] ne "input"} {
+                continue
+            }
+            dict lappend slow [get_full_name [get_nets -of_objects $load]] $name
+        }
+    }
+    close $report
+    set micron [$block getDbUnitsPerMicron]
+    set wire_buffers 0
+    dict for {net names} $slow {
+        set x 0.0
+        set y 0.0
+        foreach name $names {
+            set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+        }
+        set count [llength $names]
+        set clock [expr {[[sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $names 0]]]] getSigType] eq "CLOCK"}]
+        set cell [expr {$clock ? $::env(CLOCK_ROOT_BUFFER) : $::env(SLEW_BUFFER)}]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $names] \
+            -buffer_name wire_slew_$wire_buffers -net_name wire_slew_${wire_buffers}_net \
+            -location [list [expr {$x / $count}] [expr {$y / $count}]]
+        if {$clock} {
+            set driven [get_nets -of_objects [lindex [get_pins $names] 0]]
+            [sta::sta_to_db_net $driven] setSigType CLOCK
+        }
+        puts [format "eco: net %s, %d loads over the margin, %s at (%.1f, %.1f) um" $net $count $cell \
+            [expr {$x / $count}] [expr {$y / $count}]]
+        incr wire_buffers
+    }
+    puts "eco: $wire_buffers wire slew buffers"
+    scale_wire_rc 1.0
+    estimate_parasitics -placement
+    read_spef $out/routed.spef
     # Repair-session exceptions only; the SDC is unchanged. With both corners
     # loaded, the lite clock's latency at SS reads about 195 ps short, and its
     # paths showed a setup miss of -106 ps that SS alone reads as +90 ps (run
@@ -170,8 +254,8 @@ if {$step eq "lite"} {
 }
 if {$step eq "endpoint"} {
     # Hold cells at the endpoints
-    # Each endpoint under the hold margin gets up to three delay cells right
-    # at its pin, which delay its own paths only and drive only that pin. A
+    # Each endpoint under the hold margin gets up to three delay cells at an
+    # input pin of its hold path, which drive only that pin. A
     # second session does the same from a fresh reading of the first's
     # database, since the cells' delays on their placed wires differ from the
     # table (FF hold -34.9 ps and TNS -1.43 ns after one session, run
@@ -201,47 +285,92 @@ if {$step eq "endpoint"} {
     set options [lsort -real -index 2 $options]
     set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $::env(ECO_HOLD_MARGIN_PS)]
-    # Any later timing query frees the path ends, so their pins and slacks,
-    # the worst of both corners, are taken first. A pin's slack property is
-    # the first corner's, SS, which gives the setup room.
-    set pins {}
+    # Any later timing query frees the path ends, so their pins, slacks (the
+    # worst of both corners) and the input pins of their data paths, from the
+    # endpoint back to the launching register, are taken first.
+    set paths {}
     foreach path_end $ends {
-        lappend pins [[$path_end path] pin] [sta::time_sta_ui [$path_end slack]]
+        set path [$path_end path]
+        lappend paths [$path pin] [sta::time_sta_ui [$path_end slack]] [$path pins]
     }
+    set pins {}
+    foreach {pin hold path} $paths {
+        set data {}
+        foreach point $path {
+            if {[get_property $point is_clock]} {
+                break
+            }
+            if {[get_property $point direction] eq "input" && ![$point is_top_level_port]} {
+                lappend data $point
+            }
+        }
+        lappend pins $pin $hold $data
+    }
+    # A pin's setup slack is that of the worst path through it, at SS, which
+    # gives the room for a cell there. Where the endpoint's room is short, an
+    # input further back on the hold path may lie off the setup path: at
+    # u_tracker.entry_data[535] the endpoint had 49.2 ps of room for a 34.8 ps
+    # need at FF, and the AO22's B2 input on its hold path 246.5 ps (run
+    # signoff-9). The cells go on the nearest input of the hold path whose
+    # room meets the need; if none has, on the input where the most FF delay
+    # fits.
     set plan {}
+    set taken {}
     set ports 0
-    foreach {pin hold} $pins {
+    set behind 0
+    foreach {pin hold data} $pins {
         if {[$pin is_top_level_port]} {
             incr ports
             continue
         }
+        # An endpoint behind a cell planned for a worse one waits for the
+        # next session's reading.
+        set shared 0
+        foreach input $data {
+            if {[dict exists $taken [get_full_name $input]]} {
+                set shared 1
+            }
+        }
+        if {$shared} {
+            incr behind
+            continue
+        }
         set need [expr {$::env(ECO_HOLD_MARGIN_PS) - $hold}]
-        set room [expr {[get_property $pin slack_max] - $::env(ECO_SETUP_MARGIN_PS)}]
-        # The least SS delay that meets the need, else the most FF delay that fits.
         set choice ""
         set best 0.0
-        foreach option $options {
-            lassign $option cells ff ss
-            if {$ss > $room} {
-                break
+        foreach input $data {
+            set name [get_full_name $input]
+            set room [expr {[get_property $input slack_max] - $::env(ECO_SETUP_MARGIN_PS)}]
+            set met 0
+            foreach option $options {
+                lassign $option cells ff ss
+                if {$ss > $room} {
+                    break
+                }
+                if {$ff >= $need} {
+                    set choice [list $name $cells $room]
+                    set met 1
+                    break
+                }
+                if {$ff > $best} {
+                    set choice [list $name $cells $room]
+                    set best $ff
+                }
             }
-            if {$ff >= $need} {
-                set choice $cells
+            if {$met} {
                 break
-            }
-            if {$ff > $best} {
-                set choice $cells
-                set best $ff
             }
         }
         if {$choice ne ""} {
-            lappend plan [get_full_name $pin] $choice $need $room
+            lassign $choice name cells room
+            dict set taken $name 1
+            lappend plan $name $cells $need $room [get_full_name $pin]
         }
     }
     set endpoint_buffers 0
     set report [open $out/endpoints.rpt w]
-    foreach {name cells need room} $plan {
-        puts $report [format "%s need %.1f ps room %.1f ps: %s" $name $need $room $cells]
+    foreach {name cells need room endpoint} $plan {
+        puts $report [format "%s need %.1f ps, at %s room %.1f ps: %s" $endpoint $need $name $room $cells]
         set load [get_pins $name]
         set box [[sta::sta_to_db_pin $load] getBBox]
         set micron [$block getDbUnitsPerMicron]
@@ -258,8 +387,8 @@ if {$step eq "endpoint"} {
         }
     }
     close $report
-    puts "eco: [expr {[llength $pins] / 2}] endpoints under the hold margin, [expr {[llength $plan] / 4}] given \
-        $endpoint_buffers buffers, $ports at ports left alone"
+    puts "eco: [expr {[llength $pins] / 3}] endpoints under the hold margin, [expr {[llength $plan] / 5}] given \
+        $endpoint_buffers buffers, $behind behind another's cells, $ports at ports left alone"
 }
 if {$step eq "lite"} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
