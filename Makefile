@@ -272,12 +272,13 @@ $(DETAIL_DB): build/flow/detail.stamp
 $(DETAIL_DB): export STAGE_DIR := build/detail
 $(DETAIL_DB): export INPUT_DB := $(ROUTE_DB)
 
-# ECO on the routed database: SS and FF together, hold cells at endpoints twice, FF alone for
-# the lite clock, then routing
+# ECO on the routed database: SS and FF together, hold cells at endpoints twice (the second
+# time for the shift mode's endpoints too), FF alone for the lite clock, then routing
 ECO_MAIN_DB := build/eco/main/$(DESIGN).odb
 ECO_ENDPOINT_DB := build/eco/endpoint/$(DESIGN).odb
 ECO_ENDPOINT2_DB := build/eco/endpoint2/$(DESIGN).odb
 ECO_LITE_DB := build/eco/lite/$(DESIGN).odb
+ECO_SHIFT_PATHS := build/eco/shift/hold_paths.txt
 
 build/flow/eco_main.stamp: $(DETAIL_DB) FORCE
 	@$(STAMP) $@ $(DETAIL_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
@@ -295,13 +296,23 @@ $(ECO_ENDPOINT_DB): export STAGE_DIR := build/eco/endpoint
 $(ECO_ENDPOINT_DB): export INPUT_DB := $(ECO_MAIN_DB)
 $(ECO_ENDPOINT_DB): export ECO_STEP := endpoint
 
-build/flow/eco_endpoint2.stamp: $(ECO_ENDPOINT_DB) FORCE
-	@$(STAMP) $@ $(ECO_ENDPOINT_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
+build/flow/eco_shift.stamp: $(ECO_ENDPOINT_DB) FORCE
+	@$(STAMP) $@ $(ECO_ENDPOINT_DB) $(SDC_SHIFT) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
+$(ECO_SHIFT_PATHS): build/flow/eco_shift.stamp
+	$(call stage,$(OPENROAD) flow/eco.tcl)
+$(ECO_SHIFT_PATHS): export STAGE_DIR := build/eco/shift
+$(ECO_SHIFT_PATHS): export INPUT_DB := $(ECO_ENDPOINT_DB)
+$(ECO_SHIFT_PATHS): export ECO_STEP := shift
+
+build/flow/eco_endpoint2.stamp: $(ECO_ENDPOINT_DB) $(ECO_SHIFT_PATHS) FORCE
+	@$(STAMP) $@ $(ECO_ENDPOINT_DB) $(ECO_SHIFT_PATHS) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl \
+	    $(call values,$(eco_settings))
 $(ECO_ENDPOINT2_DB): build/flow/eco_endpoint2.stamp
 	$(call stage,$(OPENROAD) flow/eco.tcl)
 $(ECO_ENDPOINT2_DB): export STAGE_DIR := build/eco/endpoint2
 $(ECO_ENDPOINT2_DB): export INPUT_DB := $(ECO_ENDPOINT_DB)
 $(ECO_ENDPOINT2_DB): export ECO_STEP := endpoint
+$(ECO_ENDPOINT2_DB): export ECO_SHIFT_PATHS := $(ECO_SHIFT_PATHS)
 
 build/flow/eco_lite.stamp: $(ECO_ENDPOINT2_DB) FORCE
 	@$(STAMP) $@ $(ECO_ENDPOINT2_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))

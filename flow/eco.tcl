@@ -19,7 +19,7 @@ read_db $::env(INPUT_DB)
 # the estimate: an HB4 drove 60 fF to a context-store pin with a 1.2 ns slew,
 # and setup at SS fell to -542.6 ps (run signoff-8). Core hold is therefore
 # mended at the endpoints only, from a fresh reading of both corners.
-set ::env(CORNERS) [dict get {main {ss ff} endpoint {ss ff} lite ff} $step]
+set ::env(CORNERS) [dict get {main {ss ff} endpoint {ss ff} shift {ss ff} lite ff} $step]
 source flow/setup.tcl
 set ::clock_tree_built 1
 source_platform $::env(PLATFORM_DIR)/setRC.tcl
@@ -49,6 +49,38 @@ proc scale_wire_rc {factor} {
     }
 }
 
+# Endpoints under the hold margin, each with its hold slack (the worst of the
+# loaded corners) and the input pins of its data path, from the endpoint back
+# to the launching register. Any later timing query frees the path ends, so
+# their pins are taken first and their properties read afterwards: read in
+# one loop, the property lookup crashed OpenROAD (run eco-5).
+proc hold_paths {} {
+    set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_HOLD_MARGIN_PS)]
+    set paths {}
+    foreach path_end $ends {
+        set path [$path_end path]
+        lappend paths [$path pin] [sta::time_sta_ui [$path_end slack]] [$path pins]
+    }
+    set pins {}
+    foreach {pin hold path} $paths {
+        set data {}
+        # The path ends at the launching register's clock pin or at an input
+        # port; the clock property of a port crashes OpenROAD, so ports are
+        # tested first.
+        foreach point $path {
+            if {[$point is_top_level_port] || [get_property $point is_clock]} {
+                break
+            }
+            if {[get_property $point direction] eq "input"} {
+                lappend data $point
+            }
+        }
+        lappend pins $pin $hold $data
+    }
+    return $pins
+}
+
 proc report_slack {file label} {
     set report [open $file a]
     puts $report [format "%s: setup %.1f ps, tns %.1f ps, hold %.1f ps, tns %.1f ps" $label \
@@ -72,11 +104,37 @@ read_spef $out/routed.spef
 # that it sees, so it is read after the parasitics. Read before them, it chose
 # a register 65 ps later than the mean at SS (run signoff-6). The loads that
 # it sets are timed only once the parasitics are read again.
-read_sdc $::env(SDC_FUNC)
+read_sdc [expr {$step eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
 set_propagated_clock [all_clocks]
 read_spef $out/routed.spef
 file delete $out/slack.rpt
 report_slack $out/slack.rpt before
+
+# Hold in scan shift mode
+# The sessions read the functional mode, and sign-off found hold short in
+# shift mode at TT and FF on 41 endpoints, such as s_axil_wdata[31] to
+# u_regs.write_data[31] (-23.5 ps at FF, run signoff-9). This step writes the
+# shift mode's endpoints under the margin, with their slacks and the inputs of
+# their hold paths, and changes nothing; the second endpoint session gives
+# them cells where the functional mode leaves setup room.
+if {$step eq "shift"} {
+    set report [open $out/hold_paths.txt w]
+    set count 0
+    foreach {pin hold data} [hold_paths] {
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set inputs {}
+        foreach input $data {
+            lappend inputs [get_full_name $input]
+        }
+        puts $report [list [get_full_name $pin] $hold $inputs]
+        incr count
+    }
+    close $report
+    puts "eco: $count endpoints under the hold margin in shift mode"
+    exit
+}
 
 # Each net's pins and their cells' places, to find the nets to route again
 proc net_signature {net} {
@@ -259,8 +317,7 @@ if {$step eq "endpoint"} {
     # second session does the same from a fresh reading of the first's
     # database, since the cells' delays on their placed wires differ from the
     # table (FF hold -34.9 ps and TNS -1.43 ns after one session, run
-    # signoff-9). The
-    # hold repair stopped on endpoints whose setup at SS had room (+112 ps for
+    # signoff-9). OpenROAD's hold repair stopped on endpoints whose setup at SS had room (+112 ps for
     # a -27 ps hold miss at FF, run eco-4). The cells are chosen from this
     # reading, before any edit, by their delay at FF on a light load and a
     # fast slew, and at SS on a heavier load and a slow slew, so that neither
@@ -283,31 +340,33 @@ if {$step eq "endpoint"} {
         }
     }
     set options [lsort -real -index 2 $options]
-    set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max $::env(ECO_HOLD_MARGIN_PS)]
-    # Any later timing query frees the path ends, so their pins, slacks (the
-    # worst of both corners) and the input pins of their data paths, from the
-    # endpoint back to the launching register, are taken first.
-    set paths {}
-    foreach path_end $ends {
-        set path [$path_end path]
-        lappend paths [$path pin] [sta::time_sta_ui [$path_end slack]] [$path pins]
-    }
-    set pins {}
-    foreach {pin hold path} $paths {
-        set data {}
-        foreach point $path {
-            if {[get_property $point is_clock]} {
-                break
+    set pins [hold_paths]
+    # Endpoints under the margin in scan shift mode, from the shift reading of
+    # the same database, are planned after the functional ones with their
+    # functional room (see the shift step).
+    if {[info exists ::env(ECO_SHIFT_PATHS)]} {
+        set shift [open $::env(ECO_SHIFT_PATHS)]
+        set count 0
+        foreach line [split [read $shift] "\n"] {
+            if {$line eq ""} {
+                continue
             }
-            if {[get_property $point direction] eq "input" && ![$point is_top_level_port]} {
-                lappend data $point
+            lassign $line name hold inputs
+            set data {}
+            foreach input $inputs {
+                lappend data [get_pins $input]
             }
+            lappend pins [get_pins $name] $hold $data
+            incr count
         }
-        lappend pins $pin $hold $data
+        close $shift
+        puts "eco: $count endpoints under the margin in shift mode"
     }
     # A pin's setup slack is that of the worst path through it, at SS, which
-    # gives the room for a cell there. Where the endpoint's room is short, an
+    # gives the room for a cell there. A pin that this session leaves untimed
+    # in setup (a scan input, or a path of the lite clock, whose setup at SS
+    # read +184 ps at worst in run signoff-9) has unbounded room, so it takes
+    # the least delay that meets its need. Where the endpoint's room is short, an
     # input further back on the hold path may lie off the setup path: at
     # u_tracker.entry_data[535] the endpoint had 49.2 ps of room for a 34.8 ps
     # need at FF, and the AO22's B2 input on its hold path 246.5 ps (run
