@@ -312,7 +312,8 @@ $(ECO_ENDPOINT2_DB): build/flow/eco_endpoint2.stamp
 $(ECO_ENDPOINT2_DB): export STAGE_DIR := build/eco/endpoint2
 $(ECO_ENDPOINT2_DB): export INPUT_DB := $(ECO_ENDPOINT_DB)
 $(ECO_ENDPOINT2_DB): export ECO_STEP := endpoint
-$(ECO_ENDPOINT2_DB): export ECO_SHIFT_PATHS := $(ECO_SHIFT_PATHS)
+# private: the prerequisites, the first endpoint session among them, do not inherit it
+$(ECO_ENDPOINT2_DB): private export ECO_SHIFT_PATHS := $(ECO_SHIFT_PATHS)
 
 build/flow/eco_lite.stamp: $(ECO_ENDPOINT2_DB) FORCE
 	@$(STAMP) $@ $(ECO_ENDPOINT2_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))

@@ -24,6 +24,8 @@ signoff-7  sign-off, parts   -0.360   -176.9   -0.028 0        0     n/a     120
 eco-3      ECO repair        -0.119   -15.47   n/a    n/a      n/a   n/a     n/a
 eco-4      ECO repair        +0.011   0.00     -0.046 n/a      n/a   n/a     n/a
 signoff-8  final stage       -0.543   -69.39   +0.015 0        0     n/a     n/a
+signoff-9  sign-off, parts   -0.296   -33.91   -0.024 0        0     n/a     n/a
+eco-5      ECO main session  +0.011   n/a      -0.107 n/a      n/a   n/a     n/a
 ========== ================= ======== ======== ====== ======== ===== ======= ========
 
 Cells are the synthesized count for global-1, the placed standard cells,
@@ -57,3 +59,11 @@ of the routed wires, placement estimates for the changed nets): setup at SS
 alone, hold at FF alone. For signoff-8 the slacks are the flow's final
 report at SS (hold at SS only) and DRC is the router's count; its sign-off
 was not run.
+
+For signoff-9 the WNS and hold are sign-off's own (hold the worst of SS, TT
+and FF in both modes), the TNS is sign-off's at SS and DRC the router's
+count with sign-off's deck clean on the GDS; its sign-off was cut off by the
+machine's shutdown before the ``ir``, ``clocks`` and ``record`` checks
+reported. The eco-5 slacks are the main ECO session's own reading, worst of
+SS and FF, before the endpoint sessions.
+

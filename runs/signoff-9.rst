@@ -88,3 +88,70 @@ depend on the clock skew between the entries' gated branches and the free
 tree, which the clock report gives as the open skew item. The trial's
 database also ran the lite clock's hold before it, which the chain runs
 after; its lite paths are not affected by core endpoint cells.
+
+The chain of commit 38b3f9c to the GDS
+--------------------------------------
+
+In a later session the same clone was brought to commit 38b3f9c (two
+endpoint sessions) and ``make gds THREADS=12`` was run; its stamps kept
+every stage up to detailed routing. The ECO sessions read::
+
+    main       repaired: setup 10.3 ps, hold -70.4 ps
+    endpoint   repaired: setup 11.5 ps, hold -24.6 ps
+    endpoint2  repaired: setup 11.8 ps, hold -24.8 ps, tns -157.5 ps
+    lite       repaired: setup 10.2 ps (lite paths), hold +10.2 ps
+
+The ECO routing took 4,385 s on twelve threads and ended with no violation
+(45,309 violations after the first iteration, then down to 1 and 0; 113,694
+nets rerouted). The final stage took 248 s, and its report at SS on the
+extracted wires read::
+
+    worst slack max -295.54
+    tns max -33.9 ns
+    worst slack min 8.8
+
+The worst path runs from ``alloc_state[0]`` to ``u_tracker.entry_data[3163]``
+through ``load_slew34834``, a BUFx8 that the main ECO session's slew repair
+put at (311, 67) um for 10 loads at x 254 to 289 um, y 30 to 58 um. Its
+routed net has 62.7 fF against 18.9 fF in the Steiner estimate that the
+session used (3.3 times), and its far loads read about 1,015 ps of slew.
+Over all nets the routed capacitance was 1.02 times the estimate at the
+median, 1.29 at the 90th percentile and 2.14 at the 99th; the slew buffers'
+nets reached 2.23 at the 99th percentile and the router's wire buffers 2.94,
+and about 59 of the ECO's buffer nets came out at 2 to 3.3 times. The
+detailed route's and the final SPEF's capacitance per net agreed (median
+1.00, 10th percentile 0.84, 90th 1.21), and the clock nets' total did not
+change.
+
+The clock report on the detailed-route database read a register mean of
+458.4 ps at SS (414.0 to 602.9 ps, skew 188.9 ps) and 261.5 ps at FF (skew
+156.3 ps); the port registers lay within -24.9 to +19.4 ps of the mean at
+SS. About 1,100 registers arrived more than 300 ps after the root at FF,
+mostly tracker entry registers: each gated entry's second-level clock net
+drives about twelve BUFx12 leaves across the strip, with up to 117 ps of
+wire delay, while the clock gate itself takes about 30 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/tbr.toml -j 11 --record`` on that final database gave
+PASS for size, bench, structure, coverage, placement, equiv, grid, rtl,
+gatesim, mutants, lvs, crossings, drc, parasitics and corners, and OPEN for:
+
+- ``electrical``: 150 pins over the slew limit at SS (worst ``_108619_/B1``,
+  1.03 ns, a load of ``load_slew34834``), 124 at TT and 117 at FF;
+- ``slack``: setup -295.54 ps at SS on 643 endpoints (TNS -33.91 ns) and
+  -70.2 ps at TT on 30; hold in the functional mode -23.5 ps at FF
+  (``apply_index_onehot[23]`` to ``u_tracker.entry_data[535]/D``, 8
+  endpoints); hold in shift mode -10.3 ps at TT (``s_axil_wdata[31]`` to
+  ``u_regs.write_data[31]``, 9 endpoints) and -23.5 ps at FF (41 endpoints).
+
+The machine was shut down before the ``ir``, ``clocks`` and ``record`` checks
+reported, and the clone, its build folder and its ``runs/signoff.csv`` were
+lost with it. The IR figure of the new grid is therefore still not judged by
+sign-off.
+
+Causes taken into run eco-5: the slew repair's buffers are placed on
+estimates that routing exceeds severalfold, and the endpoint cells at
+``entry_data[535]`` lacked room at the pin itself, while an input further
+back on its hold path had 246.5 ps.
