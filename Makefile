@@ -237,7 +237,7 @@ route_settings := $(library_settings) SDC_FUNC SETUP_MARGIN_PS SLEW_MARGIN_PCT H
 detail_settings := $(library_settings) SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     DETAIL_ROUTE_ITERATIONS
 eco_settings := $(route_settings) DETAIL_ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS PORT_BUFFER \
-    HOLD_CELL_DELAYS_PS TIE_LOW TIE_HIGH SLEW_LIMIT_PS SLEW_BUFFER CLOCK_ROOT_BUFFER ECO_WIRE_RC_SCALE
+    HOLD_CELL_DELAYS_PS TIE_LOW TIE_HIGH SLEW_LIMIT_PS SLEW_BUFFER ECO_WIRE_RC_SCALE
 final_settings := $(library_settings) SDC_FUNC FILL_CELLS
 gds_settings := DESIGN TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS GDS_EMPTY
 export $(sort $(route_settings) $(detail_settings) $(eco_settings) $(final_settings) $(gds_settings))

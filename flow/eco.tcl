@@ -240,16 +240,14 @@ if {$step eq "main"} {
     # repair_design buffers a net by its Steiner estimate. The loads of
     # net19856, a BUFx10 with 34.3 fF of routed wire to 23 loads 25 to 40 um
     # east, read 422 ps on the wire's resistance while the driver read 19 ps,
-    # and the repair left it (run signoff-9). Each net whose loads read over
-    # the margin gets a buffer at the centre of those loads, which then drives
-    # them. In the tracker entries' gated branches the nets of the second
-    # level run to a dozen leaf buffers across the strip: the far leaves of
-    # entry 6 read 350 ps of slew and arrived 117 ps after their driver, and
-    # with a clock buffer at their centre they read under 100 ps and arrived
-    # 20 to 30 ps sooner, by the estimate of the new nets (run signoff-9's
-    # routed database). A clock net gets a clock buffer, and the net that it
-    # drives stays a clock net. The session keeps the margin as its slew
-    # limit; the SDC is unchanged.
+    # and the repair left it (run signoff-9). Each signal net whose loads read
+    # over the margin gets a buffer at the centre of those loads, which then
+    # drives them. Clock nets are left out: on five second-level nets of the
+    # tracker entries' gated trees such a buffer added its own delay to the far
+    # leaves, which arrived up to 42 ps later on the routed wires (entry 4:
+    # +126.8 to +169.0 ps about the mean at SS), and hold at SS fell to
+    # -60.7 ps on those registers (run signoff-10). The session keeps the
+    # margin as its slew limit; the SDC is unchanged.
     set_max_transition [expr {$::env(SLEW_LIMIT_PS) * (100 - $::env(SLEW_MARGIN_PCT)) / 100.0}] [current_design]
     report_check_types -max_slew -violators > $out/wire_slew.rpt
     set slow {}
@@ -261,7 +259,11 @@ if {$step eq "main"} {
             if {$load eq "" || [get_property $load direction] ne "input"} {
                 continue
             }
-            dict lappend slow [get_full_name [get_nets -of_objects $load]] $name
+            set net [get_nets -of_objects $load]
+            if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+                continue
+            }
+            dict lappend slow [get_full_name $net] $name
         }
     }
     close $report
@@ -276,16 +278,10 @@ if {$step eq "main"} {
             set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $micron}]
         }
         set count [llength $names]
-        set clock [expr {[[sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $names 0]]]] getSigType] eq "CLOCK"}]
-        set cell [expr {$clock ? $::env(CLOCK_ROOT_BUFFER) : $::env(SLEW_BUFFER)}]
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $names] \
+        insert_buffer -buffer_cell $::env(SLEW_BUFFER) -load_pins [get_pins $names] \
             -buffer_name wire_slew_$wire_buffers -net_name wire_slew_${wire_buffers}_net \
             -location [list [expr {$x / $count}] [expr {$y / $count}]]
-        if {$clock} {
-            set driven [get_nets -of_objects [lindex [get_pins $names] 0]]
-            [sta::sta_to_db_net $driven] setSigType CLOCK
-        }
-        puts [format "eco: net %s, %d loads over the margin, %s at (%.1f, %.1f) um" $net $count $cell \
+        puts [format "eco: net %s, %d loads over the margin, %s at (%.1f, %.1f) um" $net $count $::env(SLEW_BUFFER) \
             [expr {$x / $count}] [expr {$y / $count}]]
         incr wire_buffers
     }
