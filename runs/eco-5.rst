@@ -1,5 +1,5 @@
 Run eco-5: slew repair on twice the wire RC, and buffers for slow loads of routed wires
-=====================================================================================
+=======================================================================================
 
 Trials of the ECO main session of commit 374a002 on the detailed-route
 database of run signoff-9, in a clone whose build folder was a copy of that
@@ -18,7 +18,7 @@ twice their real load: setup in the session went from -138 ps before
 with the SPEF of the routed wires read again, before the setup repair.
 
 Factor for the slew repair only (commit 374a002)
------------------------------------------------
+------------------------------------------------
 
 - ``repair_design`` at twice the wire RC buffered 91 nets.
 - The step for slow loads of routed wires found 5 nets over the margin

@@ -26,6 +26,7 @@ eco-4      ECO repair        +0.011   0.00     -0.046 n/a      n/a   n/a     n/a
 signoff-8  final stage       -0.543   -69.39   +0.015 0        0     n/a     n/a
 signoff-9  sign-off, parts   -0.296   -33.91   -0.024 0        0     n/a     n/a
 eco-5      ECO main session  +0.011   n/a      -0.107 n/a      n/a   n/a     n/a
+signoff-10 sign-off          -0.150   -27.10   -0.093 0        0     n/a     n/a
 ========== ================= ======== ======== ====== ======== ===== ======= ========
 
 Cells are the synthesized count for global-1, the placed standard cells,
@@ -66,4 +67,8 @@ count with sign-off's deck clean on the GDS; its sign-off was cut off by the
 machine's shutdown before the ``ir``, ``clocks`` and ``record`` checks
 reported. The eco-5 slacks are the main ECO session's own reading, worst of
 SS and FF, before the endpoint sessions.
+
+For signoff-10 the WNS and hold are sign-off's own (hold the worst of SS,
+TT and FF in both modes), the TNS is sign-off's at SS, and DRC is the
+router's count with sign-off's deck clean on the GDS.
 

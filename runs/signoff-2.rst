@@ -1,5 +1,5 @@
 Run signoff-2: the frozen RTL from a clean checkout through sign-off
-===================================================================
+====================================================================
 
 This run is ``make signoff`` on a clean clone of commit 201dd57, with an
 empty build folder, on eight threads: synthesis of the frozen RTL, the flow

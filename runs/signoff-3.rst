@@ -1,5 +1,5 @@
 Run signoff-3: registers as written, denser M7, chains from the east edge
-========================================================================
+=========================================================================
 
 This run is ``make signoff`` on a clean clone of commit 324ed56, with an
 empty build folder, on eight threads. Against signoff-2 it has four changes:

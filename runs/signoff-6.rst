@@ -1,5 +1,5 @@
 Run signoff-6: the FF session with SS beside it, stopped to fix the port budgets' reference
-==========================================================================================
+===========================================================================================
 
 ``make signoff`` of commit 4694919 in a fresh clone, its build folder again
 holding the stages of run signoff-4 up to detailed routing, on twelve

@@ -1,5 +1,5 @@
 Run signoff-9: the new grid from an empty build folder, and hold cells at the endpoints
-=====================================================================================
+=======================================================================================
 
 This run is the flow from an empty build folder in a fresh clone: ``make
 gds THREADS=7`` on commit 32b8018 (the grid of run ir-1) up to detailed

@@ -7,7 +7,7 @@ HARQ transmissions, checks the TB CRC by folding per-block residues, and writes
 every PDU to its final address through a 128-bit AXI4 write master. It is a
 flat block on ASAP7 with the metal stack cut at M7, at 1105.92 MHz.
 
-<img src="runs/layout.png" alt="layout of run signoff-7" width="800">
+<img src="runs/signoff-10.png" alt="layout of run signoff-10" width="800">
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with the tests that cover them
@@ -15,41 +15,43 @@ are in `doc/design_review.rst`.
 
 ## Release 1.0
 
-Release 1.0 of the block is the commit that adds this section. Its figures
-come from run signoff-7 (record in `runs/signoff-7.rst`), made with the flow
-of commit f37feda, whose flow files differ from the release only in a
-comment. The block is **not signed off**: its sign-off was not run to a verdict before the stop, and setup, hold at TT and FF, data slew and IR drop miss. The open items
-stand in `signoff/pending` with their figures and causes, and
-`signoff run signoff/tbr.toml --release` has not been run, since every
-pending row is an open item that its bars fail.
+Release 1.0 of the block was declared on the figures of run signoff-7 (flow
+of commit f37feda). The block is **not signed off**. The latest sign-off,
+run signoff-10 below, ends in SIGNOFF FAIL: setup at SS, hold at every
+corner, data slew and clock slew miss, and the `clocks` check is listed as
+an open item in `signoff/pending` from this commit on. Every other check
+passes, IR drop among them. `signoff run signoff/tbr.toml --release` has
+not been run, since every pending row is an open item that its bars fail.
 
 ## Targets and results
 
-Each figure names its run; the runs' records are in `runs/`. Run signoff-7
-is `make signoff THREADS=12` on commit f37feda in a clean clone whose build
-folder held the stages up to detailed routing of run signoff-4 (commit
-dc2551d, the same inputs), so that its ECO stage, final stage, GDS and
-sign-off ran afresh. The block is flat, so its flat timing is sign-off's own
-timing check.
+Each figure names its run; the runs' records are in `runs/`. Run
+signoff-10 is `make gds THREADS=12` from an empty build folder in a fresh
+clone, with the flow of commit 99054d9 (detailed routing on 38b3f9c, whose
+earlier stages are the same), followed by `signoff run signoff/tbr.toml
+--record`. The block is flat, so its flat timing is sign-off's own timing
+check.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 904.22 ps, no negative slack | -359.9 ps (sign-off), from `tracker_read_valid` to the tracker entries, TNS -176.9 ns (flow's final report) | signoff-7, f37feda |
-| Setup at TT and FF | no negative slack | +3.6 ps at TT, +137.6 ps at FF (sign-off) | signoff-7, f37feda |
-| Hold at SS, TT and FF | no negative slack | +12.6 ps at SS; -2.3 ps at TT (1 endpoint) and -27.6 ps at FF (5 endpoints), led by `u_tracker.g_entry[6].u_entry.bit_was_set` (sign-off) | signoff-7, f37feda |
-| Port registers | within 5% of the period (45.2 ps) of the mean | -27.1 to +33.4 ps at SS, -22.7 to +24.0 ps at FF | signoff-7, `make clock-report` |
-| Clock tree (own targets) | insertion at most 452 ps, skew at most 90 ps | mean 474.7 ps and skew 186.8 ps at SS, 271.7 ps and 152.1 ps at FF; lite clock 439.9 ps, 10.8 ps at SS | signoff-7, `make clock-report` |
-| Clock slew, data slew, load | 60 ps on clock pins at TT; 320 ps and Liberty limits at SS | data slew over the limit at SS, worst 894.6 ps at `place23044/A`, and 6 pins over their capacitance limit, in sign-off's SS report; the `electrical` and `clocks` checks had not ended at the stop | signoff-7 |
-| Static IR drop | 2.5% per rail, M7 feed points only | VDD 2.53% (17.7 mV), VSS 3.00% (21.0 mV), worst beside the register files at the west end; 322 and 324 feed points on each edge | signoff-7, `make check-ir` |
-| DRC and LVS | no error | LVS clean (7 of 7 items); DRC clean (3 of 3 items) | signoff-7, f37feda |
+| Core clock, setup at SS | 904.22 ps, no negative slack | -149.95 ps, from `u_tracker.alloc_state[0]` to the tracker entries, 538 endpoints, TNS -27.1 ns | signoff-10, 99054d9 |
+| Setup at TT and FF | no negative slack | +93.6 ps at TT, +159.5 ps at FF | signoff-10, 99054d9 |
+| Hold at SS, TT and FF, both modes | no negative slack | -60.7 ps at SS (88 endpoints), -77.8 ps at TT (188), -93.1 ps at FF (266), on tracker entry registers | signoff-10, 99054d9 |
+| Port registers | within 5% of the period (45.2 ps) of the mean | 27.1 ps at SS, 22.5 ps at TT, 20.8 ps at FF (sign-off's `clocks` check) | signoff-10, 99054d9 |
+| Clock tree (own targets) | insertion at most 452 ps, skew at most 90 ps | mean 459.6 ps and skew 224.7 ps at SS, 262.0 ps and 178.1 ps at FF; lite clock 443.2 ps, 10.1 ps at SS | signoff-10, `make clock-report` |
+| Clock slew | 60 ps on clock pins at TT | 196.7 ps at `u_tracker.entry_data[2134]/CLK`, 24 of 19,497 pins over | signoff-10, 99054d9 |
+| Data slew and load | 320 ps and Liberty limits at SS, TT and FF | 18 pins over at SS (worst 528.6 ps), 3 at TT, 1 at FF; one pin over its capacitance limit (26.3 fF against 23.04 fF) | signoff-10, 99054d9 |
+| Static IR drop | 2.5% per rail, M7 feed points only | VDD 1.36% (9.5 mV), VSS 1.51% (10.6 mV), over 1,288 and 1,292 M7 pin shapes | signoff-10, 99054d9 |
+| DRC and LVS | no error | LVS clean (7 of 7 items); DRC clean (3 of 3 items) | signoff-10, 99054d9 |
 | Layers | M1 to M7 only | no shape on V7, M8, V8, M9, V9 or Pad | signoff-7, `make check-gds` |
-| Egress rate | 16 bytes a cycle | 16.000 (payload 15.783) | bench `workload`, as last recorded; the `bench` check, which runs it, passes in signoff-7 |
-| Feedback latency | at most 18 cycles | 17 | bench `latency`, as last recorded; the `bench` check passes in signoff-7 |
+| Egress rate | 16 bytes a cycle | 16.000 (payload 15.783) | signoff-10, `bench` check |
+| Feedback latency | at most 18 cycles | 17 | signoff-10, `bench` check |
 | Scan | chains of at most 400 | 64 chains of at most 305 flops; 64 of 64 shift through on the final netlist | signoff-7, `make scan-shift` |
 | Outline | 4.5:1 at 48%, fixed at RTL freeze | die 520.722 x 119.070 um, 48.20% at the floorplan | CI on 80e0db3, `check-floorplan` |
 | SLVT share | at most 32% of cells | 0.33% (401 of 120,524 standard cells) | signoff-7, `make check-slvt` |
-| Size | 100,000 cells, corrected from the first estimate of 50,000 placed instances | 96,379 cells at synthesis, 120,524 standard cells after routing (13,387 of them hold buffers) | signoff-4 (synthesis), signoff-7 |
-| Sign-off functions | lock, design, bench, coverage, mutants, equivalence, gate simulation | all pass; `lock` was not applicable in the run's clone, and `signoff lock` passes in the project's folder | signoff-7 |
+| Size | 100,000 cells, corrected from the first estimate of 50,000 placed instances | 96,379 cells at synthesis | signoff-10, `size` check |
+| Power | (reported) | 90.8 mW at TT on the workload test, 43.4 mW of it in the macros | signoff-10, `power` check |
+| Sign-off functions | lock, design, bench, coverage, mutants, equivalence, gate simulation | all pass; `lock` was not applicable in the run's clone, and `signoff lock` passes in the project's folder | signoff-10 |
 
 ## Status
 
@@ -59,57 +61,44 @@ The floorplan takes it from the settings, and `scripts/check_floorplan.py`
 fails on any other. Later RTL changes need a reason from a report, a review
 or a failing test.
 
-Closed since run signoff-4:
+Closed since run signoff-7:
 
-- The ECO stage is in the chain that `make signoff` runs, and its routing
-  converges: each ECO session routes its changed nets globally in increments,
-  every other net keeps its guides, and the design is then routed in full
-  from them, to no violation (runs eco-2, signoff-5, signoff-7).
-- Ports behind a hold buffer count as buffered; the 464 "bare" ports of run
-  signoff-4 were all of this kind.
-- The ECO and final stages read the SDC after the parasitics, so the port
-  budgets count from the register nearest the mean on routed wires (65 ps
-  off before, run signoff-6).
+- IR drop: with M7 straps every 1.6 um per rail and M5 straps every 2.7 um,
+  sign-off's `ir` check passes (VDD 1.36%, VSS 1.51%, run signoff-10).
+- The run record: `runs/signoff.csv` holds run signoff-10's figures, as
+  written by `signoff run signoff/tbr.toml --record`.
+- Each constant load has a tie cell of its own (run eco-4).
+- Core hold is mended by delay cells placed on an input of each endpoint's
+  hold path that has the setup room at SS, chosen by their delay at FF, in
+  two sessions; the second also takes the endpoints that the scan shift mode
+  reads under the margin (runs eco-5, signoff-10).
+- The ECO's slew repair plans its buffers on twice the platform's wire
+  resistance and capacitance (run eco-5). Setup at SS went from -295.5 ps
+  (run signoff-9) to -150.0 ps (run signoff-10), and the pins over the data
+  slew limit at SS from 150 to 18.
 
-Since release 1.0 the flow has changed as follows, and the table above
-still gives run signoff-7's figures:
+Open, with figures and causes in `signoff/pending`:
 
-- The ECO stage repairs ties, slew and setup in one session with SS and FF
-  loaded, with nets that it changes estimated from placement instead of read
-  as ideal (the cause of signoff-7's setup miss), and the lite clock's paths
-  left out of that session, since two loaded corners read its SS latency
-  195 ps short (run eco-3).
-- Core hold is mended by delay cells placed at each endpoint's pin, chosen
-  by their delay at FF against the endpoint's setup room at SS, in two
-  sessions. OpenROAD's hold repair had put HB4 cells at the drivers of long
-  nets, and setup after routing fell to -542.6 ps (runs eco-4, signoff-8).
-  With one such session, run signoff-9's ECO database read setup +11.8 ps at
-  SS and hold -34.9 ps (TNS -1.43 ns) at FF before its routing, which had not
-  ended at the stop.
-- Each constant load gets a tie cell of its own. The data-slew misses of runs
-  signoff-4 and signoff-7 were the loads of one TIELO cell shared over 270 um
-  (run eco-4).
-- The grid has M7 straps every 1.6 um per rail and M5 straps every 2.7 um.
-  On signoff-7's placement and instance power, OpenROAD's drop analysis gave
-  1.55% on VSS, against 3.00% with the first grid (run ir-1).
-
-Open, with figures in `signoff/pending`:
-
-- Setup, hold, data slew and IR drop, each with a change above that
-  sign-off has not yet judged.
-- Hold at FF on tracker entry registers whose setup room at SS is about
-  what their hold needs (-23.9 ps, TNS -0.24 ns, in a fresh reading of run
-  signoff-9's ECO database after two endpoint sessions).
-- Data slew of about 422 ps on the loads of one net with 34.3 fF of routed
-  wire (run signoff-9), which the ECO's slew repair does not act on.
-- The register skew of the clock report, led by the tracker entries' gated
-  branches, which routing makes late.
-- The run record (`runs/signoff.csv` has not been written) and the release
-  bars.
+- Register skew and clock slew. The clock tree stage reads a skew of
+  80.1 ps on placement estimates; on the routed wires it is 188.9 ps before
+  the ECO, since the second-level nets of the tracker entries' gated trees
+  (a BUFx8 driving 11 to 13 leaves and some registers across the strip)
+  route at up to 1.9 times their estimate (run signoff-10). The clock slew
+  misses are registers on those nets.
+- Hold at every corner on tracker entry registers. In run signoff-10 the
+  ECO had buffered five of those clock nets, which delayed their far leaves
+  by up to 42 ps; the ECO no longer buffers clock nets (commit 66bca5d), and
+  run signoff-11 runs that flow.
+- Setup at SS on paths through ECO buffers whose routed nets exceed their
+  estimate (`wire34866`, `wire34865`), and data slew on such wires and on
+  the wire from a driver to a hold cell placed at a path input.
+- The release bars.
 
 Mutation survivors (the bars are met): the write buffer's slot choice and
 the ring-size constant, which cannot be reached, and the descriptor scan
-order, which the specification leaves free.
+order (`u_report.group_last`, the round-robin pointer over groups of
+contexts), which the specification leaves free; the `mutants` check of run
+signoff-10 lists them as survivors 13, 19 and 93.
 
 ## Hand-off views
 
