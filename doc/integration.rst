@@ -143,8 +143,8 @@ Source           Power               Current per    Macro share
 ================ =================== ============== ===============================
 the plan         about 77 mW at the  about 110 mA   27 mW, the specified 2.5 mW a
 (estimate)       typical corner                     256x128 and 1.0 mW a 128x64
-run signoff-7    90.8 mW, sign-off's about 130 mA   the macros' own Liberty power
-                 IR analysis                        at the workload
+run signoff-10   90.8 mW, sign-off's about 130 mA   43.4 mW, the macros' own
+                 IR analysis                        Liberty power at the workload
 ================ =================== ============== ===============================
 
 Every row is an estimate, because the macro power comes from typical-only
@@ -154,11 +154,14 @@ edge for VDD and 324 for VSS, 1,292 in all, and nothing else feeds the grid.
 
 The IR analysis of the block holds every feed point at the supply and counts
 the drop inside the block alone. The specification gives the block 2.5% of the
-0.70 V supply per rail (17.5 mV) at the typical corner. Run signoff-7
-measured 2.53% on VDD (17.7 mV) and 3.00% on VSS (21.0 mV), both worst at
-the macro clock buffer ``clkbuf_macro_10`` at (36.1, 40.2) um, beside the
-register files at the west end, which stand on the south row. The block
-therefore does not yet meet its own share.
+0.70 V supply per rail (17.5 mV) at the typical corner. With the first grid
+(M7 straps every 3.2 um per rail) run signoff-7 measured 2.53% on VDD and
+3.00% on VSS. With the present grid (M7 straps every 1.6 um per rail, M5
+every 2.7 um) run signoff-10 measured 1.36% on VDD (9.5 mV, worst at the
+register file ``u_grants.u_bank1.u_rf``, (47.3, 25.6) um) and 1.51% on VSS
+(10.6 mV, worst at the macro clock buffer ``clkbuf_macro_10``, (36.1,
+40.5) um), both beside the register files at the west end, over 1,288 VDD
+and 1,292 VSS pin shapes on M7. The block meets its own share.
 The chip grid must present the following at the feed points:
 
 * An M7 strap of the same width and position at every strap end of both
@@ -177,17 +180,17 @@ Clock
 
 ``clk`` enters at the middle of the north edge and drives the root buffer of
 one tree that serves the whole block. The tree and its targets are described
-in the plan (Clocks, resets and test). The clock report of run signoff-7
+in the plan (Clocks, resets and test). The clock report of run signoff-10
 (``make clock-report`` on its final database and SPEF, one corner a session)
 gives its insertion delay from the pin to the registers:
 
 =========== ====== ============ ============ ===================== ============
 Clock       Corner Registers    Mean         Range                 Skew
 =========== ====== ============ ============ ===================== ============
-core_clk    SS     19,213       474.7 ps     412.6 to 599.4 ps     186.8 ps
-lite_clk    SS     284          439.9 ps     435.0 to 445.8 ps     10.8 ps
-core_clk    FF     19,213       271.7 ps     221.4 to 373.5 ps     152.1 ps
-lite_clk    FF     284          263.7 ps     260.7 to 267.2 ps     6.4 ps
+core_clk    SS     19,213       459.6 ps     404.0 to 628.6 ps     224.7 ps
+lite_clk    SS     284          443.2 ps     438.2 to 448.3 ps     10.1 ps
+core_clk    FF     19,213       262.0 ps     221.0 to 399.0 ps     178.1 ps
+lite_clk    FF     284          267.6 ps     264.6 to 271.3 ps     6.8 ps
 =========== ====== ============ ============ ===================== ============
 
 The port budgets count from the mean arrival of ``core_clk`` at the
@@ -199,12 +202,15 @@ decoders and of the fabric that talk to the copy, at SS and at FF, so that
 both sides switch together. The half-rate clock of the chip's AXI4-Lite
 master is balanced in the same way against the mean of ``lite_clk``. The
 port registers must lie within 5% of the period (45.2 ps) of the mean. In
-run signoff-7 the 944 core port registers lay from -27.1 to +33.4 ps about
-the mean at SS and from -22.7 to +24.0 ps at FF, and the 103 of the register
-port within 6 ps. The register skew of 186.8 ps at SS and 152.1 ps at FF is
+run signoff-10 the 944 core port registers lay from -27.1 to +23.9 ps about
+the mean at SS and from -20.8 to +14.0 ps at FF, and the 103 of the register
+port within 6 ps. The register skew of 224.7 ps at SS and 178.1 ps at FF is
 over the block's own target of 90 ps and is still open, as is the mean
-insertion of 474.7 ps at SS against the plan's 452 ps; the port registers
-stay inside their window.
+insertion of 459.6 ps at SS against the plan's 452 ps; the port registers
+stay inside their window. The skew comes from the tracker entries' gated
+trees, whose registers arrive up to 169 ps after the mean at SS; it matters
+to integration only through the block's own timing, since the port
+registers are within their window.
 
 The register port runs on ``lite_clk``, which the block makes itself. A clock
 gate (``ICGx1_ASAP7_75t_R``) at the west end passes a pulse of ``clk`` when

@@ -615,7 +615,9 @@ widest legal M7 width is 0.544 um, so straps every 4.6 um per rail would drop
 about 10.5 mV, 1.5% of 0.70 V, and take a quarter of M7. The grid uses 1.6 um
 per rail, which drops about 3.5 mV (0.5%) and takes two thirds of M7, since
 signals use under 2% of M7. At 3.2 um per rail the sign-off analysis, which
-draws more than the planned current, measured 3.00% on VSS (run signoff-7).
+draws more than the planned current, measured 3.00% on VSS (run signoff-7);
+at 1.6 um per rail it measured 1.51% on VSS and 1.36% on VDD (run
+signoff-10).
 M6 and below share the rest of the 2.5% budget. The M1 rails are thin
 (18 nm), and a strong cell at a rail end far from a via stack drops several
 millivolts on the rail alone, so the M5 straps run every 2.7 um per rail and
