@@ -149,8 +149,9 @@ run signoff-10   90.8 mW, sign-off's about 130 mA   43.4 mW, the macros' own
 
 Every row is an estimate, because the macro power comes from typical-only
 views or from the specified figures. The current is not spread evenly along
-the strip. ``make check-ir`` on run signoff-7 counts 322 feed points on each
-edge for VDD and 324 for VSS, 1,292 in all, and nothing else feeds the grid.
+the strip. ``make check-ir`` on run signoff-10 counts 644 VDD and 646 VSS
+M7 pin shapes on each edge, twice the number of straps of each rail, and
+none elsewhere: nothing else feeds the grid.
 
 The IR analysis of the block holds every feed point at the supply and counts
 the drop inside the block alone. The specification gives the block 2.5% of the
@@ -333,26 +334,28 @@ What has been run
 
 The run records cover the block alone, in R0, with every feed point held at
 the supply and with the port budgets standing in for the chip. The latest
-run through the flow and sign-off is signoff-7, on the flow of commit
-f37feda (its record gives how it was built). The block is not signed off.
-Besides the figures given in the sections above, run signoff-7 reports
-these results:
+run through the flow and sign-off with the project's own checks is
+signoff-10, on the flow of commit 99054d9 (its record gives how it was
+built). The block is not signed off. Besides the figures given in the
+sections above, run signoff-10 reports these results:
 
 ================================ ===============================================
-Check                            Result in run signoff-7
+Check                            Result in run signoff-10
 ================================ ===============================================
 LVS                              clean (7 of 7 items)
 DRC                              clean (3 of 3 items)
 Layers                           no shape on V7, M8, V8, M9, V9 or Pad
-Setup at SS                      -359.9 ps, from ``tracker_read_valid`` to the
-                                 tracker entries
-Setup at TT and FF               +3.6 ps and +137.6 ps
-Hold                             +12.6 ps at SS, -2.3 ps at TT (1 endpoint) and
-                                 -27.6 ps at FF (5 endpoints)
+Setup at SS                      -150.0 ps, from ``u_tracker.alloc_state[0]``
+                                 to the tracker entries
+Setup at TT and FF               +93.6 ps and +159.5 ps
+Hold                             -60.7 ps at SS, -77.8 ps at TT and -93.1 ps
+                                 at FF, on tracker entry registers
+IR drop                          1.36% on VDD, 1.51% on VSS
 Scan                             64 of 64 chains shift through on the final
                                  netlist
-Hand-off views                   every view of ``make handoff`` built from the
-                                 final database and read back
+Hand-off views                   not built from this run; every view of
+                                 ``make handoff`` was built from the final
+                                 database of run signoff-7 and read back
 ================================ ===============================================
 
 Nothing has been run at chip level. No chip floorplan holds the two copies,

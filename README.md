@@ -41,14 +41,14 @@ check.
 | Clock tree (own targets) | insertion at most 452 ps, skew at most 90 ps | mean 459.6 ps and skew 224.7 ps at SS, 262.0 ps and 178.1 ps at FF; lite clock 443.2 ps, 10.1 ps at SS | signoff-10, `make clock-report` |
 | Clock slew | 60 ps on clock pins at TT | 196.7 ps at `u_tracker.entry_data[2134]/CLK`, 24 of 19,497 pins over | signoff-10, 99054d9 |
 | Data slew and load | 320 ps and Liberty limits at SS, TT and FF | 18 pins over at SS (worst 528.6 ps), 3 at TT, 1 at FF; one pin over its capacitance limit (26.3 fF against 23.04 fF) | signoff-10, 99054d9 |
-| Static IR drop | 2.5% per rail, M7 feed points only | VDD 1.36% (9.5 mV), VSS 1.51% (10.6 mV), over 1,288 and 1,292 M7 pin shapes | signoff-10, 99054d9 |
+| Static IR drop | 2.5% per rail, M7 feed points only | VDD 1.36% (9.5 mV), VSS 1.51% (10.6 mV); M7 pin shapes at the strap ends 644 north and 644 south on VDD, 646 and 646 on VSS, none elsewhere | signoff-10, 99054d9 and `make check-ir` |
 | DRC and LVS | no error | LVS clean (7 of 7 items); DRC clean (3 of 3 items) | signoff-10, 99054d9 |
-| Layers | M1 to M7 only | no shape on V7, M8, V8, M9, V9 or Pad | signoff-7, `make check-gds` |
+| Layers | M1 to M7 only | no shape on V7, M8, V8, M9, V9 or Pad | signoff-10, `make check-gds` |
 | Egress rate | 16 bytes a cycle | 16.000 (payload 15.783) | signoff-10, `bench` check |
 | Feedback latency | at most 18 cycles | 17 | signoff-10, `bench` check |
-| Scan | chains of at most 400 | 64 chains of at most 305 flops; 64 of 64 shift through on the final netlist | signoff-7, `make scan-shift` |
+| Scan | chains of at most 400 | 64 chains of at most 305 flops; 64 of 64 shift through on the final netlist | signoff-10, `make scan-shift` |
 | Outline | 4.5:1 at 48%, fixed at RTL freeze | die 520.722 x 119.070 um, 48.20% at the floorplan | CI on 80e0db3, `check-floorplan` |
-| SLVT share | at most 32% of cells | 0.33% (401 of 120,524 standard cells) | signoff-7, `make check-slvt` |
+| SLVT share | at most 32% of cells | 0.28% (332 of 120,462 standard cells) | signoff-10, `make check-slvt` |
 | Size | 100,000 cells, corrected from the first estimate of 50,000 placed instances | 96,379 cells at synthesis | signoff-10, `size` check |
 | Power | (reported) | 90.8 mW at TT on the workload test, 43.4 mW of it in the macros | signoff-10, `power` check |
 | Sign-off functions | lock, design, bench, coverage, mutants, equivalence, gate simulation | all pass; `lock` was not applicable in the run's clone, and `signoff lock` passes in the project's folder | signoff-10 |
