@@ -353,9 +353,8 @@ Hold                             -60.7 ps at SS, -77.8 ps at TT and -93.1 ps
 IR drop                          1.36% on VDD, 1.51% on VSS
 Scan                             64 of 64 chains shift through on the final
                                  netlist
-Hand-off views                   not built from this run; every view of
-                                 ``make handoff`` was built from the final
-                                 database of run signoff-7 and read back
+Hand-off views                   every view of ``make handoff`` built from the
+                                 final database and read back
 ================================ ===============================================
 
 Nothing has been run at chip level. No chip floorplan holds the two copies,
@@ -364,7 +363,7 @@ at the south edge and the channel to the fabric have not been checked. The
 chip grid, its connection to the strap ends and the drop up to the feed
 points have not been analysed, nor has the chip's clock tree against the
 block's insertion, nor the timing of any port against a real decoder, the
-fabric or a register master. The abstract and timing views of run signoff-7
+fabric or a register master. The abstract and timing views of run signoff-10
 were read back by OpenROAD and OpenSTA on their own, and none has been used
 in a chip-level run.
 

@@ -116,11 +116,11 @@ failing on a broken SDC and on a cut LEF). None is committed.
 | Constraints | `tbr_func.sdc`, `tbr_shift.sdc`, written by OpenSTA from the constraints as applied, the port budgets' reference register named as a plain pin, so that they read without the sign-off command's helper | OpenSTA against the netlist |
 | Stack | `kit/kit.py` and what it derives: `asap7_tech_m7.lef`, `asap7.lyt`, `asap7.lyp` | the readback runs `kit.py` again and compares |
 
-In run signoff-7 every view was built and read back from the final database
-of that run: the LEF with 922 signal pins on the edges and 644 VDD and 648
-VSS shapes on M7, both Liberty views with 964 pins, both SDCs on 131,216
-instances, the SPEF with 122,445 nets (8 drivers without annotation) and the
-GDS with 1,356,271 shapes in its top cell.
+In run signoff-10 every view was built and read back from the final database
+of that run: the LEF with 922 signal pins on the edges and 1,288 VDD and
+1,292 VSS shapes on M7, both Liberty views with 964 pins, both SDCs on
+131,154 instances, the SPEF with 122,383 nets (8 drivers without annotation)
+and the GDS with 1,406,467 shapes in its top cell.
 
 ## Tools
 
