@@ -27,6 +27,7 @@ signoff-8  final stage       -0.543   -69.39   +0.015 0        0     n/a     n/a
 signoff-9  sign-off, parts   -0.296   -33.91   -0.024 0        0     n/a     n/a
 eco-5      ECO main session  +0.011   n/a      -0.107 n/a      n/a   n/a     n/a
 signoff-10 sign-off          -0.150   -27.10   -0.093 0        0     n/a     n/a
+signoff-11 sign-off          -0.139   -11.72   -0.024 0        0     n/a     n/a
 ========== ================= ======== ======== ====== ======== ===== ======= ========
 
 Cells are the synthesized count for global-1, the placed standard cells,
@@ -72,3 +73,5 @@ For signoff-10 the WNS and hold are sign-off's own (hold the worst of SS,
 TT and FF in both modes), the TNS is sign-off's at SS, and DRC is the
 router's count with sign-off's deck clean on the GDS.
 
+For signoff-11 the same holds; its hold is the shift mode's (the functional
+mode passes).

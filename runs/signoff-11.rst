@@ -45,3 +45,46 @@ gave a register mean of 459.6 ps at SS (414.0 to 604.5 ps, skew 190.5 ps)
 and 262.1 ps at FF (224.3 to 380.5 ps, skew 156.1 ps), the port registers
 within -25.0 to +21.2 ps of the mean at SS: without the clock-net buffers
 the skew is that of the detailed-route database (188.9 ps) again.
+
+Sign-off
+--------
+
+``signoff run signoff/tbr.toml -j 7 --record`` gave SIGNOFF FAIL: 23 checks
+passed, ``slack`` and ``electrical`` were open, and ``ir``, ``clocks`` and
+``record`` failed, ``ir`` and ``record`` only on the pending rows that run
+signoff-10 had already shown to be empty (removed in this commit's tree).
+
+- ``slack``: setup -138.5 ps at SS (``next_index[0]`` to
+  ``u_tracker.g_entry[8].u_entry.bit_was_set``, 420 endpoints, TNS
+  -11.72 ns), +93.9 ps at TT and +148.4 ps at FF. Hold in the functional mode
+  passes at every corner (+12.2 ps at SS, +12.4 ps at TT, +2.6 ps at FF).
+  Hold in shift mode misses from ``s_axil_wdata[3]`` to
+  ``u_regs.write_data[3]``: -0.8 ps at SS (1 endpoint), -14.7 ps at TT (9)
+  and -24.4 ps at FF (31). The shift step, which reads SS and FF together,
+  did not list these endpoints (no ``u_regs`` endpoint in its list); its
+  reading of the paths into the lite gate's registers differs from
+  sign-off's FF-alone reading. The cause was not taken further.
+- ``electrical``: 19 pins over the slew limit at SS (worst
+  ``endpoint_hold_193836949/A``, 369.6 ps), 7 at TT and 5 at FF (leaf clock
+  buffer inputs of entry 6's gated tree, up to 342.9 ps); no pin over its
+  capacitance limit.
+- ``clocks``: clock slew at TT up to 201.4 ps on 24 register clock pins
+  (``u_tracker.entry_data[2134]/CLK``).
+- ``ir``: VDD 1.36%, VSS 1.51%, as in run signoff-10.
+- ``record`` wrote ``runs/signoff.csv``, committed with this record.
+
+Against run signoff-10, by class:
+
+==================== ================== ====================
+Class                signoff-10         signoff-11
+==================== ================== ====================
+Setup at SS          -150.0 ps, 538     -138.5 ps, 420
+Functional hold      -93.1 ps at FF     passes (+2.6 ps, FF)
+Shift hold           -93.1 ps at FF     -24.4 ps at FF, 31
+Data slew at SS      18 pins            19 pins
+Clock slew at TT     196.7 ps, 24       201.4 ps, 24
+Register skew at SS  224.7 ps           190.5 ps
+==================== ================== ====================
+
+The project's own checks (``make signoff-checks``) and the hand-off views
+were run on run signoff-10 only.

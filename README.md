@@ -94,6 +94,14 @@ Open, with figures and causes in `signoff/pending`:
   the wire from a driver to a hold cell placed at a path input.
 - The release bars.
 
+Run signoff-11 (commit 66bca5d, the ECO without clock-net buffers, record
+in `runs/signoff-11.rst`, whose figures `runs/signoff.csv` now holds) gave
+setup -138.5 ps at SS (420 endpoints), functional hold met at every corner,
+shift-mode hold -24.4 ps at FF (31 endpoints into `u_regs.write_data`), 19
+data-slew pins at SS and the same clock slew (201.4 ps) and IR drop; the
+table above stays on run signoff-10, on which the project's own checks and
+the hand-off views were also run.
+
 Mutation survivors (the bars are met): the write buffer's slot choice and
 the ring-size constant, which cannot be reached, and the descriptor scan
 order (`u_report.group_last`, the round-robin pointer over groups of
