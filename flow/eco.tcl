@@ -19,7 +19,7 @@ read_db $::env(INPUT_DB)
 # the estimate: an HB4 drove 60 fF to a context-store pin with a 1.2 ns slew,
 # and setup at SS fell to -542.6 ps (run signoff-8). Core hold is therefore
 # mended at the endpoints only, from a fresh reading of both corners.
-set ::env(CORNERS) [dict get {main {ss ff} endpoint {ss ff} shift {ss ff} lite ff} $step]
+set ::env(CORNERS) [dict get {main {ss ff} endpoint {ss ff} shift ff lite ff} $step]
 source flow/setup.tcl
 set ::clock_tree_built 1
 source_platform $::env(PLATFORM_DIR)/setRC.tcl
@@ -116,7 +116,9 @@ report_slack $out/slack.rpt before
 # u_regs.write_data[31] (-23.5 ps at FF, run signoff-9). This step writes the
 # shift mode's endpoints under the margin, with their slacks and the inputs of
 # their hold paths, and changes nothing; the second endpoint session gives
-# them cells where the functional mode leaves setup room.
+# them cells where the functional mode leaves setup room. It reads FF alone:
+# with SS loaded as well, the register port's paths on the lite clock were
+# not listed and still missed by 24.4 ps at FF (run signoff-11).
 if {$step eq "shift"} {
     set report [open $out/hold_paths.txt w]
     set count 0
