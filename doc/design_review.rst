@@ -41,7 +41,7 @@ DR-6  high     ``desc_ready`` held low pins ACKed entries   Descriptor-pending b
 DR-7  medium   A lite reset alone clears the base address   The core uses its own copies of control      bench ``resets`` (lite reset alone,
                while the core writes PDUs.                  values, taken at commit and cleared only by  PDU addresses checked)
                                                             ``rst_n``.
-DR-8  medium   A registered ``lite_phase`` puts            ``lite_phase`` drives the lite gate's        every bench run drives AXI4-Lite on the
+DR-8  medium   A registered ``lite_phase`` puts             ``lite_phase`` drives the lite gate's        every bench run drives AXI4-Lite on the
                ``lite_clk`` one core cycle late, leaving    enable from the pin, a written exception.    chip's phase; bench ``entries`` checks
                4 ps for the AXI4-Lite inputs.               A status bit flags a phase that does not     ``phase_error``
                                                             alternate.

@@ -57,7 +57,9 @@ late are where the register skew of 122 ps comes from::
     1.3023 v event_nack$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
     1.3072 ^ clkbuf_leaf_191_clk_regs/Y (capture, one period later)
     1.2607   data required time
-    -0.0415  slack (VIOLATED) The hold misses are mostly inside the
+    -0.0415  slack (VIOLATED)
+
+The hold misses are mostly inside the
 tracker, where the allocation one-hot reaches each entry's in-flight count.
 The clock slew limit now holds everywhere, and only two port registers lie
 outside the window about the mean.
