@@ -446,6 +446,17 @@ if {$step eq "endpoint"} {
     close $report
     puts "eco: [expr {[llength $pins] / 3}] endpoints under the hold margin, [expr {[llength $plan] / 5}] given \
         $endpoint_buffers buffers, $behind behind another's cells, $ports at ports left alone"
+
+    # Slew at the hold cells
+    # A hold cell at a path input takes the far end of its driver's wire, and
+    # such inputs read up to 369.6 ps of slew at SS once routed
+    # (endpoint_hold_193836949/A, run signoff-11). Their nets are repaired on
+    # the main session's scaled wire estimate.
+    scale_wire_rc $::env(ECO_WIRE_RC_SCALE)
+    repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+    scale_wire_rc 1.0
+    estimate_parasitics -placement
+    read_spef $out/routed.spef
 }
 if {$step eq "lite"} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
