@@ -338,6 +338,23 @@ if {$step eq "endpoint"} {
         }
     }
     set options [lsort -real -index 2 $options]
+
+    # Slew at the first session's hold cells
+    # A hold cell at a path input takes the far end of its driver's wire, and
+    # such inputs read up to 369.6 ps of slew at SS once routed
+    # (endpoint_hold_193836949/A, run signoff-11). The second session repairs
+    # their nets on the main session's scaled wire estimate before it reads
+    # hold. Repaired after the cells were placed, in both sessions, the nets
+    # got faster and left hold at -13.6 ps where it had read -3.2 ps (run
+    # signoff-12).
+    if {[info exists ::env(ECO_SHIFT_PATHS)]} {
+        scale_wire_rc $::env(ECO_WIRE_RC_SCALE)
+        repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+        scale_wire_rc 1.0
+        estimate_parasitics -placement
+        read_spef $out/routed.spef
+    }
+
     set pins [hold_paths]
     # Endpoints under the margin in scan shift mode, from the shift reading of
     # the same database, are planned after the functional ones with their
@@ -446,17 +463,6 @@ if {$step eq "endpoint"} {
     close $report
     puts "eco: [expr {[llength $pins] / 3}] endpoints under the hold margin, [expr {[llength $plan] / 5}] given \
         $endpoint_buffers buffers, $behind behind another's cells, $ports at ports left alone"
-
-    # Slew at the hold cells
-    # A hold cell at a path input takes the far end of its driver's wire, and
-    # such inputs read up to 369.6 ps of slew at SS once routed
-    # (endpoint_hold_193836949/A, run signoff-11). Their nets are repaired on
-    # the main session's scaled wire estimate.
-    scale_wire_rc $::env(ECO_WIRE_RC_SCALE)
-    repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
-    scale_wire_rc 1.0
-    estimate_parasitics -placement
-    read_spef $out/routed.spef
 }
 if {$step eq "lite"} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
