@@ -114,6 +114,8 @@ PORT_REGISTER_REACH_UM := 40
 MACRO_CLOCK_REACH_UM := 40
 # Longest clock wire that a port buffer's input may take before it is split
 CLOCK_REPEATER_UM := 50
+# Fewest registers for which a clock gate gets a copy of its own in a region
+CLOCK_GATE_GROUP_MIN := 24
 
 # Targets of the tree: its OCV share of a path, a tenth of the insertion,
 # stays within 5% of the period, and register skew within 10%.

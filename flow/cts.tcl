@@ -30,6 +30,112 @@ foreach iterm $macro_pins {
 }
 puts "macro clock pins taken off the tree: [llength $macro_pins]"
 
+# Clock gates copied into each region of their registers
+# A tracker entry's registers spread over the three channels around the
+# context store and over the strip's whole height, and its gated tree crossed
+# the macros on wires that routed at up to twice their estimate, 50 to 90 ps
+# late (run signoff-10). Each gate gets a copy for every channel between
+# macro columns and half of the strip that holds enough of its registers, so
+# the free tree crosses the macros and each gated tree stays local. Smaller
+# groups join the group with the nearest centre.
+proc centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc region_of {inst macro_edges middle} {
+    lassign [$inst getLocation] x y
+    set channel 0
+    foreach edge $macro_edges {
+        if {$edge < $x} {
+            incr channel
+        }
+    }
+    return [list $channel [expr {$y > $middle}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set macro_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_edges [[$inst getBBox] xMax]
+    }
+}
+set die [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set group_min $::env(CLOCK_GATE_GROUP_MIN)
+
+set gate_copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] eq $::env(LITE_GATE)} {
+        continue
+    }
+    set groups {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            dict lappend groups [region_of [$iterm getInst] $macro_edges $middle] $iterm
+        }
+    }
+
+    set large {}
+    set small {}
+    dict for {region iterms} $groups {
+        if {[llength $iterms] >= $group_min} {
+            lappend large $iterms
+        } else {
+            lappend small $iterms
+        }
+    }
+    if {[llength $large] < 2} {
+        continue
+    }
+    foreach iterms $small {
+        set best 0
+        set best_distance -1
+        for {set index 0} {$index < [llength $large]} {incr index} {
+            set d [distance [centre $iterms] [centre [lindex $large $index]]]
+            if {$best_distance < 0 || $d < $best_distance} {
+                set best $index
+                set best_distance $d
+            }
+        }
+        lset large $best [concat [lindex $large $best] $iterms]
+    }
+
+    set large [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $large]
+    $gate setLocation {*}[centre [lindex $large 0]]
+    set index 0
+    foreach iterms [lrange $large 1 end] {
+        incr index
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gate getName]_copy_${index}_clk"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation {*}[centre $iterms]
+        $copy setPlacementStatus PLACED
+        incr gate_copies
+    }
+    puts "[$gate getName]: [llength $large] groups of [lmap iterms $large {llength $iterms}] registers"
+}
+global_connect
+puts "clock gate copies: $gate_copies"
+
 # Clock tree
 # The builder finds no paths to the registers of a generated clock, so the lite
 # gate's branch would go unbalanced: it sees them through the gate on core_clk
@@ -99,17 +205,6 @@ proc add_clock_buffer {name location input_net pins} {
         $pin connect $output
     }
     return $inst
-}
-
-proc centre {iterms} {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] inst_x inst_y
-        incr x $inst_x
-        incr y $inst_y
-    }
-    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
 # Macro clock pins
