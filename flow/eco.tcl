@@ -116,9 +116,11 @@ report_slack $out/slack.rpt before
 # u_regs.write_data[31] (-23.5 ps at FF, run signoff-9). This step writes the
 # shift mode's endpoints under the margin, with their slacks and the inputs of
 # their hold paths, and changes nothing; the second endpoint session gives
-# them cells where the functional mode leaves setup room. It reads FF alone:
-# with SS loaded as well, the register port's paths on the lite clock were
-# not listed and still missed by 24.4 ps at FF (run signoff-11).
+# them cells where the functional mode leaves setup room. It reads FF alone,
+# one corner as sign-off reads it. Read so or with SS as well, the paths from
+# s_axil_wdata into u_regs.write_data stay above the margin here, while
+# sign-off finds them up to 24.4 ps short at FF (runs signoff-11 and
+# signoff-14); the cause is not yet found.
 if {$step eq "shift"} {
     set report [open $out/hold_paths.txt w]
     set count 0
