@@ -143,13 +143,13 @@ Source           Power               Current per    Macro share
 ================ =================== ============== ===============================
 the plan         about 77 mW at the  about 110 mA   27 mW, the specified 2.5 mW a
 (estimate)       typical corner                     256x128 and 1.0 mW a 128x64
-run signoff-10   90.8 mW, sign-off's about 130 mA   43.4 mW, the macros' own
+run signoff-14   90.8 mW, sign-off's about 130 mA   43.4 mW, the macros' own
                  IR analysis                        Liberty power at the workload
 ================ =================== ============== ===============================
 
 Every row is an estimate, because the macro power comes from typical-only
 views or from the specified figures. The current is not spread evenly along
-the strip. ``make check-ir`` on run signoff-10 counts 644 VDD and 646 VSS
+the strip. ``make check-ir`` on run signoff-14 counts 644 VDD and 646 VSS
 M7 pin shapes on each edge, twice the number of straps of each rail, and
 none elsewhere: nothing else feeds the grid.
 
@@ -158,7 +158,7 @@ the drop inside the block alone. The specification gives the block 2.5% of the
 0.70 V supply per rail (17.5 mV) at the typical corner. With the first grid
 (M7 straps every 3.2 um per rail) run signoff-7 measured 2.53% on VDD and
 3.00% on VSS. With the present grid (M7 straps every 1.6 um per rail, M5
-every 2.7 um) run signoff-10 measured 1.36% on VDD (9.5 mV, worst at the
+every 2.7 um) run signoff-14 measured 1.36% on VDD (9.5 mV, worst at the
 register file ``u_grants.u_bank1.u_rf``, (47.3, 25.6) um) and 1.51% on VSS
 (10.6 mV, worst at the macro clock buffer ``clkbuf_macro_10``, (36.1,
 40.5) um), both beside the register files at the west end, over 1,288 VDD
@@ -181,17 +181,17 @@ Clock
 
 ``clk`` enters at the middle of the north edge and drives the root buffer of
 one tree that serves the whole block. The tree and its targets are described
-in the plan (Clocks, resets and test). The clock report of run signoff-10
+in the plan (Clocks, resets and test). The clock report of run signoff-14
 (``make clock-report`` on its final database and SPEF, one corner a session)
 gives its insertion delay from the pin to the registers:
 
 =========== ====== ============ ============ ===================== ============
 Clock       Corner Registers    Mean         Range                 Skew
 =========== ====== ============ ============ ===================== ============
-core_clk    SS     19,213       459.6 ps     404.0 to 628.6 ps     224.7 ps
-lite_clk    SS     284          443.2 ps     438.2 to 448.3 ps     10.1 ps
-core_clk    FF     19,213       262.0 ps     221.0 to 399.0 ps     178.1 ps
-lite_clk    FF     284          267.6 ps     264.6 to 271.3 ps     6.8 ps
+core_clk    SS     19,213       460.3 ps     415.1 to 606.4 ps     191.3 ps
+lite_clk    SS     284          442.6 ps     437.6 to 448.0 ps     10.4 ps
+core_clk    FF     19,213       262.5 ps     224.8 to 382.6 ps     157.8 ps
+lite_clk    FF     284          266.9 ps     264.0 to 270.3 ps     6.3 ps
 =========== ====== ============ ============ ===================== ============
 
 The port budgets count from the mean arrival of ``core_clk`` at the
@@ -203,14 +203,14 @@ decoders and of the fabric that talk to the copy, at SS and at FF, so that
 both sides switch together. The half-rate clock of the chip's AXI4-Lite
 master is balanced in the same way against the mean of ``lite_clk``. The
 port registers must lie within 5% of the period (45.2 ps) of the mean. In
-run signoff-10 the 944 core port registers lay from -27.1 to +23.9 ps about
-the mean at SS and from -20.8 to +14.0 ps at FF, and the 103 of the register
-port within 6 ps. The register skew of 224.7 ps at SS and 178.1 ps at FF is
+run signoff-14 the 944 core port registers lay from -25.7 to +22.1 ps about
+the mean at SS and from -20.7 to +12.9 ps at FF, and the 103 of the register
+port within 6 ps. The register skew of 191.3 ps at SS and 157.8 ps at FF is
 over the block's own target of 90 ps and is still open, as is the mean
-insertion of 459.6 ps at SS against the plan's 452 ps; the port registers
+insertion of 460.3 ps at SS against the plan's 452 ps; the port registers
 stay inside their window. The skew comes from the tracker entries' gated
-trees, whose registers arrive up to 169 ps after the mean at SS; it matters
-to integration only through the block's own timing, since the port
+trees, whose registers arrive up to about 146 ps after the mean at SS; it
+matters to integration only through the block's own timing, since the port
 registers are within their window.
 
 The register port runs on ``lite_clk``, which the block makes itself. A clock
@@ -335,21 +335,22 @@ What has been run
 The run records cover the block alone, in R0, with every feed point held at
 the supply and with the port budgets standing in for the chip. The latest
 run through the flow and sign-off with the project's own checks is
-signoff-10, on the flow of commit 99054d9 (its record gives how it was
+signoff-14, on the flow of commit 72905bd (its record gives how it was
 built). The block is not signed off. Besides the figures given in the
-sections above, run signoff-10 reports these results:
+sections above, run signoff-14 reports these results:
 
 ================================ ===============================================
-Check                            Result in run signoff-10
+Check                            Result in run signoff-14
 ================================ ===============================================
 LVS                              clean (7 of 7 items)
 DRC                              clean (3 of 3 items)
 Layers                           no shape on V7, M8, V8, M9, V9 or Pad
-Setup at SS                      -150.0 ps, from ``u_tracker.alloc_state[0]``
-                                 to the tracker entries
-Setup at TT and FF               +93.6 ps and +159.5 ps
-Hold                             -60.7 ps at SS, -77.8 ps at TT and -93.1 ps
-                                 at FF, on tracker entry registers
+Setup at SS                      -142.6 ps, from ``next_index[0]`` to the
+                                 tracker entries
+Setup at TT and FF               +89.7 ps and +170.5 ps
+Hold, functional mode            met at SS, TT and FF (+2.2 ps at FF)
+Hold, shift mode                 -9.1 ps at TT and -21.2 ps at FF, from
+                                 ``s_axil_wdata`` to the register port
 IR drop                          1.36% on VDD, 1.51% on VSS
 Scan                             64 of 64 chains shift through on the final
                                  netlist
@@ -363,7 +364,7 @@ at the south edge and the channel to the fabric have not been checked. The
 chip grid, its connection to the strap ends and the drop up to the feed
 points have not been analysed, nor has the chip's clock tree against the
 block's insertion, nor the timing of any port against a real decoder, the
-fabric or a register master. The abstract and timing views of run signoff-10
+fabric or a register master. The abstract and timing views of run signoff-14
 were read back by OpenROAD and OpenSTA on their own, and none has been used
 in a chip-level run.
 

@@ -28,6 +28,9 @@ signoff-9  sign-off, parts   -0.296   -33.91   -0.024 0        0     n/a     n/a
 eco-5      ECO main session  +0.011   n/a      -0.107 n/a      n/a   n/a     n/a
 signoff-10 sign-off          -0.150   -27.10   -0.093 0        0     n/a     n/a
 signoff-11 sign-off          -0.139   -11.72   -0.024 0        0     n/a     n/a
+signoff-12 ECO sessions      +0.013   0.00     -0.014 0        n/a   n/a     n/a
+signoff-13 final stage       -0.148   -31.43   +0.017 0        0     n/a     n/a
+signoff-14 sign-off          -0.143   -10.93   -0.021 0        0     n/a     121,187
 ========== ================= ======== ======== ====== ======== ===== ======= ========
 
 Cells are the synthesized count for global-1, the placed standard cells,
@@ -75,3 +78,12 @@ router's count with sign-off's deck clean on the GDS.
 
 For signoff-11 the same holds; its hold is the shift mode's (the functional
 mode passes).
+
+The signoff-12 slacks are the second endpoint session's own reading, worst
+of SS and FF; the run stopped in ECO routing. For signoff-13 the slacks are
+the flow's final report at SS (hold at SS only) and DRC is the router's
+count; its sign-off was stopped before it reported. For signoff-14 the WNS
+and hold are sign-off's own (the hold is the shift mode's at FF, and the
+functional mode passes), the TNS is sign-off's at SS, DRC is sign-off's deck
+on the GDS, and the cells are the standard cells that ``make check-slvt``
+counts.

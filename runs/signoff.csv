@@ -2,15 +2,15 @@ name,figure,value
 tbr,bench_egress_bytes_per_cycle,16
 tbr,bench_egress_payload_bytes_per_cycle,15.783
 tbr,bench_feedback_latency_cycles,17
-tbr,cell_area_um2,18188.4
+tbr,cell_area_um2,18197.5
 tbr,core_area_um2,59257.1
 tbr,die_area_um2,62002.4
 tbr,excepted_endpoints,0
 tbr,exceptions,2
-tbr,hold_slack_ns,-0.024375
+tbr,hold_slack_ns,-0.021153
 tbr,period_ns,0.90422
-tbr,power_mw,90.8348
-tbr,setup_slack_ns,-0.138511
+tbr,power_mw,90.8294
+tbr,setup_slack_ns,-0.142555
 tbr,synth_cells,96379
 tbr,timed_endpoints,82118
-tbr,wire_length_um,972324
+tbr,wire_length_um,971956
