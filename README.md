@@ -16,7 +16,7 @@ in `doc/design_review.rst`, and the notes for chip integration are in
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT, with the figures of run signoff-14
+Release 1.0 is commit f934762, with the figures of run signoff-14
 (flow of commit 72905bd, from which the release's flow differs only in
 comments). The block is **not signed off**. The sign-off of run signoff-14
 ends in `SIGNOFF OPEN`: 25 checks pass, and `slack`, `clocks` and
