@@ -3,7 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-design=${DESIGN:-design.json}
+# The Makefile exports DESIGN as the top name, so the design file has a name of its own.
+design=${DESIGN_FILE:-design.json}
 jobs=${JOBS:-4}
 out=build/tb/sim
 mkdir -p "$out"
