@@ -1,4 +1,4 @@
-# Clock tree, macro clock pins and port registers, at the slow corner
+# Clock tree synthesis
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -8,16 +8,16 @@ source flow/setup.tcl
 read_sdc $::env(SDC_FUNC)
 source_platform $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# The platform's clock wire estimate is far above the resistance of the layer
-# that carries the tree.
+# Clock wires are estimated on the tree's own layer, since the platform's
+# clock estimate is far above its resistance.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set out $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
-# Macro clock pins
+# Macro clock pins off the clock net
 # Left on the net, they would get a tree of their own that runs well ahead of
-# the registers' tree; they join the register tree after it is built.
+# the registers' tree, so we join them to the register tree after it is built.
 set clock_net [[$block findBTerm clk] getNet]
 set macro_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -31,12 +31,12 @@ foreach iterm $macro_pins {
 puts "macro clock pins taken off the tree: [llength $macro_pins]"
 
 # Clock tree
-# The builder finds no paths to the registers of a generated clock, so the lite
-# gate's branch would go unbalanced: it sees them through the gate on core_clk
-# instead, and the SDC brings the generated clock back after the tree.
+# The builder finds no paths to the registers of a generated clock, which
+# would leave the lite gate's branch unbalanced. We delete lite_clk so that it
+# sees them through the gate on core_clk, and the SDC brings it back later.
 delete_generated_clock [get_clocks lite_clk]
-# The builder's dummy loads stop it here (CTS-0118, no master found), so it
-# balances without them.
+# Dummy loads are turned off because the builder stops on them with CTS-0118
+# (no master found).
 clock_tree_synthesis \
     -root_buf $::env(CLOCK_ROOT_BUFFER) \
     -buf_list $::env(CLOCK_BUFFERS) \
@@ -47,9 +47,9 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
-# Leaf buffers and the branch each one hangs on
-# A branch is the clock gate that feeds the leaf through buffers alone, or the
-# port for the free tree.
+# Leaf buffers and their branches
+# A leaf's branch is the clock gate that feeds it through buffers alone, or
+# the clock port for the free tree.
 proc driver_inst {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Clock buffer of our own at a location, driving the given pins
+# Extra clock buffer driving the given pins
 proc add_clock_buffer {name location input_net pins} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
@@ -113,15 +113,11 @@ proc centre {iterms} {
 }
 
 # Macro clock pins
-# Each pin gets a buffer of its own, fed two levels above the nearest leaf of
-# the free tree and placed at that level's buffer, so the SRAMs are clocked
-# about a buffer ahead of the registers. That takes most of their 50 ps input
-# hold and gives the read path the time. Hung on the trunk without a buffer,
-# four register-file pins slowed a whole branch by 300 ps. The register files
-# at the west end lie about 100 um from any free leaf, and a wire that long
-# behind a 25 fF clock pin took 180 ps. A pin further than the reach is fed
-# instead from the net that clocks the lite gate, which runs to the west end
-# ahead of the registers' tree, by a buffer beside the pin.
+# Each pin gets a buffer of its own two levels above the nearest free leaf,
+# which clocks the SRAMs about a buffer ahead of the registers and covers most
+# of their 50 ps input hold. A pin beyond the reach is fed from the lite gate's
+# clock net by a buffer beside it, because a 100 um wire behind a 25 fF clock
+# pin took 180 ps.
 set far [expr {$::env(MACRO_CLOCK_REACH_UM) * [$block getDbUnitsPerMicron]}]
 set lite_feed [[[$block findInst $::env(LITE_GATE)] findITerm CLK] getNet]
 set index 0
@@ -158,14 +154,15 @@ foreach iterm $macro_pins {
 }
 global_connect
 
-# Constraints again on the built tree
-# The port budgets now count from the registers' mean clock arrival.
+# Constraints on the built tree
+# The SDC is read again so that the port budgets count from the registers'
+# mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Offset of each core-clock register from the mean, in ps
+# Register offsets from the mean, in ps
 proc register_offsets {} {
     set mean [mean_clock_arrival core_clk]
     lassign [::clock_arrival::measure core_clk] name pins means
@@ -220,10 +217,9 @@ proc lift {buffer} {
 
 # Gated branches toward the mean
 # The builder takes a clock gate's pin for a register's, so the registers
-# behind a gate came out a gate and a subtree late (about 100 ps, run
-# signoff-3). Each late gate gets a buffer beside it, which moves up the free
-# tree one level a round while its registers stay late, and back down one
-# level if the last move made them early.
+# behind a gate came out about 100 ps late (run signoff-3). Each late gate gets
+# a buffer beside it that moves up the free tree a level a round while its
+# registers stay late, and back down a level if the last move made them early.
 set window $::env(PORT_REGISTER_WINDOW_PS)
 set offsets [register_offsets]
 set gate_buffers {}
@@ -296,7 +292,7 @@ foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
     dict set port_registers [sta::sta_to_db_inst $cell] 1
 }
 
-# Offset of each core-clock port register from the mean, in ps
+# Port register offsets from the mean, in ps
 proc port_offsets {port_registers} {
     set offsets {}
     dict for {inst offset} [register_offsets] {
@@ -309,9 +305,9 @@ proc port_offsets {port_registers} {
 
 # Port registers toward the mean
 # The strip's west end comes out of the tree 40 to 70 ps late. A port register
-# off the mean moves to the leaf of the same branch within reach that is
-# nearest the mean, at most four registers a leaf, so that leaf's own arrival
-# hardly changes.
+# off the mean moves to the leaf of its branch within reach that is nearest
+# the mean, with at most four added to a leaf so that its arrival hardly
+# changes.
 set window $::env(PORT_REGISTER_WINDOW_PS)
 set reach [expr {$::env(PORT_REGISTER_REACH_UM) * [$block getDbUnitsPerMicron]}]
 set mean [mean_clock_arrival core_clk]
@@ -369,11 +365,10 @@ dict for {inst offset} $offsets {
 }
 estimate_parasitics -placement
 
-# Port registers still late, onto buffers of their own
-# Their leaves hang on long wires at the strip's west end. Each group of late
-# registers on one leaf gets a buffer beside it, fed one level above the leaf,
-# which skips two buffers. Hung higher without a buffer, the registers' wire
-# would slow every branch of the net it joins.
+# Late port registers onto buffers of their own
+# Each group of late registers on one leaf gets a buffer beside it, fed one
+# level above the leaf. Hung higher without a buffer, their wire would slow
+# every branch of the net it joins.
 set offsets [port_offsets $port_registers]
 set groups {}
 dict for {inst offset} $offsets {
@@ -396,9 +391,7 @@ dict for {leaf clock_pins} $groups {
 global_connect
 estimate_parasitics -placement
 
-# Port buffers that are still late move one level up, twice at most, and a port
-# buffer that made its registers early by more than the window feeds from its
-# old leaf's input instead. The buffers stay beside their registers.
+# Port buffers toward the mean
 
 proc group_offset {buffer offsets} {
     set times {}
@@ -436,11 +429,10 @@ dict for {buffer leaf} $port_buffers {
 }
 puts "port registers: [dict size $port_buffers] buffers of their own, $lifted moves a level up, $lowered a level down"
 
-# Repeaters on long inputs of our own clock buffers
-# A buffer left at its driver drove 130 um of wire to its registers at the west
-# end, with a clock slew of 220 ps against the 60 ps allowed. The wire is now
-# on the buffer's input, and one longer than the repeater distance is split
-# evenly by buffers along the way.
+# Repeaters on long clock buffer inputs
+# A buffer left at its driver drove 130 um of wire with a clock slew of 220 ps
+# against the 60 ps allowed. We keep the buffers beside their registers and
+# split an input wire longer than the repeater distance evenly.
 set step [expr {$::env(CLOCK_REPEATER_UM) * [$block getDbUnitsPerMicron]}]
 set repeaters 0
 foreach buffer [concat [dict keys $port_buffers] [dict keys $gate_buffers]] {
@@ -463,8 +455,7 @@ puts "clock buffers of our own: $repeaters repeaters on their inputs"
 
 # Chains still late after their repeaters
 # Repeaters add their own delay, so a chain whose registers are late again
-# moves its first repeater one level up, twice at most, and back if that made
-# them early.
+# moves its first repeater up a level, and back if that made them early.
 proc chain_head {buffer} {
     set head $buffer
     while {1} {

@@ -1,9 +1,7 @@
-# Timing repair after the clock tree, one corner a session
-#
-# With both corners loaded, the lite clock's latency mixes them, and repair
-# then chases hold misses that neither corner has. SS repairs setup and hold,
-# FF hold alone.
+# Timing repair after clock tree synthesis
 
+# Each session loads one corner, because with both loaded the lite clock's
+# latency mixes them and repair chases hold misses that neither corner has.
 set corner $::env(REPAIR_CORNER)
 set ::env(CORNERS) $corner
 suppress_message STA 1111
@@ -26,9 +24,9 @@ report_tns -max >> $out/pre_repair.rpt
 report_worst_slack -min >> $out/pre_repair.rpt
 report_tns -min >> $out/pre_repair.rpt
 
-# Delay cells
-# The platform bars every xp67 cell, the hold cells among them; one HB cell
-# does the work of three or four buffers on a hold path.
+# Hold cells
+# The platform bars every xp67 cell, hold cells included. We allow them again
+# because one HB cell does the work of three or four buffers on a hold path.
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 # Repair

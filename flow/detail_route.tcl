@@ -13,7 +13,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set out $::env(STAGE_DIR)
 
-# The guides from global routing are in the database.
 detailed_route \
     -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
     -output_drc $out/drc.rpt \
@@ -28,8 +27,8 @@ set report [open $out/violations.rpt w]
 puts $report "router violations: $violations"
 close $report
 report_wire_length -summary -file $out/wire_length.rpt
-# Violations left are for sign-off's routing check to report, and the flow
-# goes on to the final database and the GDS.
+# Violations left only warn, since sign-off's routing check reports them and
+# the flow goes on to the GDS.
 if {$violations > 0} {
     puts "WARNING detail: $violations violations left, see $out/drc.rpt"
 }

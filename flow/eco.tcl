@@ -1,33 +1,24 @@
-# ECO on the routed database: ties, slew and setup with SS and FF loaded; then
-# hold cells at the endpoints from a fresh reading of both corners; then hold
-# at FF alone for the lite clock. flow/eco_route.tcl then routes the changed
-# nets.
+# ECO on the routed database
 
 suppress_message STA 1111
 suppress_message STA 1140
 
 set step $::env(ECO_STEP)
 read_db $::env(INPUT_DB)
-# With both corners loaded, the lite clock's latency at FF is read on the slow
-# corner's delays, and the repair chased hold misses of 130 ps on the register
-# port that neither corner has (run eco-1), so the lite clock's hold is left
-# to a session of FF alone. Slew and setup are repaired with both corners: an
-# FF session alone let hold buffers cost up to 583 ps of setup at SS (run
-# signoff-5), and a session after another read the nets that the first had
-# changed as ideal wires (run signoff-7). OpenROAD's hold repair put delay
-# cells at the drivers of long nets whose routed wires were up to six times
-# the estimate: an HB4 drove 60 fF to a context-store pin with a 1.2 ns slew,
-# and setup at SS fell to -542.6 ps (run signoff-8). Core hold is therefore
-# mended at the endpoints only, from a fresh reading of both corners.
+# Corners by step
+# The main and endpoint steps load SS and FF together, because an FF session
+# alone let hold buffers cost up to 583 ps of setup at SS (run signoff-5). The
+# lite clock's hold is repaired at FF alone, since with both corners loaded
+# its latency at FF is read on SS delays and repair chased 130 ps hold misses
+# that neither corner has (run eco-1).
 set ::env(CORNERS) [dict get {main {ss ff} endpoint {ss ff} shift ff lite ff} $step]
 
 # Clock gate views for shift mode
-# The kit's ICG views condition the falling clock arc on ENA or SE, and with
-# the scan enable held high OpenSTA then passes no clock edge through any
-# gate. Every gated register, those of the register port too, was untimed in
-# shift mode here, while sign-off found them up to 21.2 ps short of hold at FF
-# (run signoff-14). The shift step reads copies of the sequential views
-# without that condition.
+# The kit's ICG views condition the falling clock arc on ENA or SE, so with
+# scan enable high OpenSTA passes no clock edge and every gated register is
+# untimed in shift mode. The shift step reads copies of the sequential views
+# without that condition, since sign-off found those registers up to 21.2 ps
+# short of hold at FF (run signoff-14).
 if {$step eq "shift"} {
     set views {}
     foreach lib $::env(LIBS_FF) {
@@ -65,8 +56,7 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 set out $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
-# Wire resistance and capacitance per micron for estimates, at a factor of the
-# platform's
+# Estimated wire RC at a factor of the platform's
 proc scale_wire_rc {factor} {
     set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
     set scaled {}
@@ -82,11 +72,10 @@ proc scale_wire_rc {factor} {
     }
 }
 
-# Endpoints under the hold margin, each with its hold slack (the worst of the
-# loaded corners) and the input pins of its data path, from the endpoint back
-# to the launching register. Any later timing query frees the path ends, so
-# their pins are taken first and their properties read afterwards: read in
-# one loop, the property lookup crashed OpenROAD (run eco-5).
+# Hold paths under the margin
+# Any later timing query frees the path ends, so we take all their pins first
+# and read properties afterwards. Read in one loop, the property lookup
+# crashed OpenROAD (run eco-5).
 proc hold_paths {} {
     set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $::env(ECO_HOLD_MARGIN_PS)]
@@ -98,9 +87,8 @@ proc hold_paths {} {
     set pins {}
     foreach {pin hold path} $paths {
         set data {}
-        # The path ends at the launching register's clock pin or at an input
-        # port; the clock property of a port crashes OpenROAD, so ports are
-        # tested first.
+        # Ports are tested first, because the clock property of a port
+        # crashes OpenROAD.
         foreach point $path {
             if {[$point is_top_level_port] || [get_property $point is_clock]} {
                 break
@@ -123,20 +111,17 @@ proc report_slack {file label} {
 }
 
 # Parasitics of the routed wires
-# Nets that an earlier session changed have no wires yet. The placement
-# estimate comes first, so that those nets, and every net that the repair
-# changes, are estimated from their Steiner trees and not read as ideal wires.
-# Without it the repair saw its own buffers' nets as ideal, and 270 pins
-# broke the slew limit after routing (run signoff-7).
+# The placement estimate goes first so that unrouted nets, and every net the
+# repair changes, are not read as ideal wires. Without it, 270 pins broke the
+# slew limit after routing (run signoff-7).
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/routed.spef
 read_spef $out/routed.spef
-# The SDC takes its port budgets' reference register from the clock arrivals
-# that it sees, so it is read after the parasitics. Read before them, it chose
-# a register 65 ps later than the mean at SS (run signoff-6). The loads that
-# it sets are timed only once the parasitics are read again.
+# The SDC is read after the parasitics, since it takes its port budgets'
+# reference register from the clock arrivals (65 ps off the mean at SS when
+# read before, run signoff-6). The parasitics are read again to time its loads.
 read_sdc [expr {$step eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
 set_propagated_clock [all_clocks]
 read_spef $out/routed.spef
@@ -144,13 +129,10 @@ file delete $out/slack.rpt
 report_slack $out/slack.rpt before
 
 # Hold in scan shift mode
-# The sessions read the functional mode, and sign-off found hold short in
-# shift mode at TT and FF on 41 endpoints, such as s_axil_wdata[31] to
-# u_regs.write_data[31] (-23.5 ps at FF, run signoff-9). This step writes the
-# shift mode's endpoints under the margin, with their slacks and the inputs of
-# their hold paths, and changes nothing; the second endpoint session gives
-# them cells where the functional mode leaves setup room. It reads FF alone,
-# one corner as sign-off reads it, on the clock gate views above.
+# Sign-off found shift-mode hold short on 41 endpoints (-23.5 ps at FF, run
+# signoff-9), which the functional sessions do not see. This step only writes
+# those endpoints for the second endpoint session, and reads FF alone as
+# sign-off does.
 if {$step eq "shift"} {
     set report [open $out/hold_paths.txt w]
     set count 0
@@ -170,7 +152,7 @@ if {$step eq "shift"} {
     exit
 }
 
-# Each net's pins and their cells' places, to find the nets to route again
+# Net signatures for the nets to route again
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -192,16 +174,13 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Global routing follows each edit, so that the nets that change get guides
-# beside the kept guides of all others.
+# Incremental global routing gives changed nets new guides and keeps the rest.
 global_route -start_incremental
 
 # Port buffers
-# A port whose net reaches logic other than a buffer gets a buffer of its own
-# beside its pin, so that every port that switches meets a buffer. Hold
-# repair puts its delay buffers (HB*) right at the ports, and they count as
-# buffers: run signoff-4 found 464 ports behind such buffers alone, and
-# buffered each of them again.
+# A port whose net reaches logic other than a buffer gets a buffer beside its
+# pin. Hold delay cells (HB*) count as buffers, because hold repair puts them
+# at the ports and run signoff-4 buffered 464 such ports again.
 if {$step eq "main"} {
     set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
     set port_buffers 0
@@ -247,48 +226,38 @@ if {$step eq "main"} {
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 if {$step eq "main"} {
     # Tie cells
-    # Synthesis maps each constant to one tie cell for the whole design, and
-    # the TIELO cell drove 30 loads across 270 um of the strip with an 826 ps
-    # slew (run eco-4). Each load now gets a tie cell of its own beside it.
+    # Each load gets a tie cell of its own beside it, since one TIELO drove
+    # 30 loads across 270 um with an 826 ps slew (run eco-4).
     foreach {cell port} [concat $::env(TIE_LOW) $::env(TIE_HIGH)] {
         set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
         repair_tie_fanout $library/$cell/$port
     }
-    # The tie repair leaves the estimator's state stale (EST-0104 in the next
-    # repair), so every net is estimated again and the routed wires read over
-    # the estimates once more.
+    # The tie repair leaves the estimator stale (EST-0104 in the next repair),
+    # so we estimate every net again and read the routed wires over it.
     estimate_parasitics -placement
     read_spef $out/routed.spef
-    # The slew repair's buffers are placed by Steiner estimates. In run
-    # signoff-9 their nets came out of routing with 2.2 times the estimated
-    # wire at the 99th percentile (one 3.3 times: 62.7 fF to 11 loads, 1,015 ps
-    # of slew and setup -295.5 ps at SS), while nets at large matched their
-    # estimate (median 1.02). The slew repair therefore plans its buffers on
-    # ECO_WIRE_RC_SCALE times the platform's wire resistance and capacitance;
-    # the setup repair works on the platform's figures, since taken at twice
-    # them on every net that it resized, it ran setup from -138 to -456 ps
+    # Slew repair on scaled wires
+    # The slew repair's nets came out of routing at 2.2 times their Steiner
+    # estimate at the 99th percentile (run signoff-9), so it plans on
+    # ECO_WIRE_RC_SCALE times the platform's wire RC. Setup repair stays on the
+    # platform's figures, since at twice them it ran setup from -138 to -456 ps
     # (run eco-5).
     scale_wire_rc $::env(ECO_WIRE_RC_SCALE)
     repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
     # Slew on routed wires
-    # repair_design buffers a net by its Steiner estimate. The loads of
-    # net19856, a BUFx10 with 34.3 fF of routed wire to 23 loads 25 to 40 um
-    # east, read 422 ps on the wire's resistance while the driver read 19 ps,
-    # and the repair left it (run signoff-9). Each signal net whose loads read
-    # over the margin gets a buffer at the centre of those loads, which then
-    # drives them. Clock nets are left out: on five second-level nets of the
-    # tracker entries' gated trees such a buffer added its own delay to the far
-    # leaves, which arrived up to 42 ps later on the routed wires (entry 4:
-    # +126.8 to +169.0 ps about the mean at SS), and hold at SS fell to
-    # -60.7 ps on those registers (run signoff-10). The session keeps the
-    # margin as its slew limit; the SDC is unchanged.
+    # repair_design buffers by the Steiner estimate and left the loads of
+    # net19856 at 422 ps of slew on the routed wire (run signoff-9). Each signal
+    # net whose loads read over the margin, this session's slew limit, gets a
+    # buffer at their centre. Clock nets are skipped, since such buffers delayed
+    # the far leaves of gated trees and hold at SS fell to -60.7 ps
+    # (run signoff-10).
     set_max_transition [expr {$::env(SLEW_LIMIT_PS) * (100 - $::env(SLEW_MARGIN_PCT)) / 100.0}] [current_design]
     report_check_types -max_slew -violators > $out/wire_slew.rpt
     set slow {}
     set report [open $out/wire_slew.rpt]
     foreach line [split [read $report] "\n"] {
         if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
-            # Ports are the port buffers' loads and drivers, and stay as they are.
+            # Ports stay as they are, since port buffers drive and load them.
             set load [get_pins -quiet $name]
             if {$load eq "" || [get_property $load direction] ne "input"} {
                 continue
@@ -323,10 +292,9 @@ if {$step eq "main"} {
     scale_wire_rc 1.0
     estimate_parasitics -placement
     read_spef $out/routed.spef
-    # Repair-session exceptions only; the SDC is unchanged. With both corners
-    # loaded, the lite clock's latency at SS reads about 195 ps short, and its
-    # paths showed a setup miss of -106 ps that SS alone reads as +90 ps (run
-    # eco-3). The lite clock's paths are left out here.
+    # The lite clock's paths are left out, because with both corners loaded
+    # its latency at SS reads about 195 ps short and showed a setup miss of
+    # -106 ps that SS alone reads as +90 ps (run eco-3).
     set_false_path -from [get_clocks lite_clk]
     set_false_path -to [get_clocks lite_clk]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffer_removal
@@ -336,22 +304,17 @@ if {$step eq "endpoint"} {
     set_false_path -to [get_clocks lite_clk]
 }
 if {$step eq "lite"} {
-    # Hold between core registers is the endpoint session's, which keeps SS
-    # setup in view: repaired here as well, at FF alone, it cost setup at SS.
+    # Core-to-core hold is left to the endpoint sessions, because repaired
+    # here at FF alone it cost setup at SS.
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
 }
 if {$step eq "endpoint"} {
     # Hold cells at the endpoints
-    # Each endpoint under the hold margin gets up to three delay cells at an
-    # input pin of its hold path, which drive only that pin. A
-    # second session does the same from a fresh reading of the first's
-    # database, since the cells' delays on their placed wires differ from the
-    # table (FF hold -34.9 ps and TNS -1.43 ns after one session, run
-    # signoff-9). OpenROAD's hold repair stopped on endpoints whose setup at SS had room (+112 ps for
-    # a -27 ps hold miss at FF, run eco-4). The cells are chosen from this
-    # reading, before any edit, by their delay at FF on a light load and a
-    # fast slew, and at SS on a heavier load and a slow slew, so that neither
-    # is overstated.
+    # OpenROAD's hold repair put delay cells at the drivers of long nets (run
+    # signoff-8) and stopped on endpoints with setup room (run eco-4), so we put
+    # up to three delay cells on one input of each endpoint's hold path. Cell
+    # delays are taken at FF on a light load and at SS on a heavy one, so that
+    # neither is overstated.
     set delays {}
     foreach {cell ff ss} $::env(HOLD_CELL_DELAYS_PS) {
         lappend delays [list $cell $ff $ss]
@@ -372,13 +335,10 @@ if {$step eq "endpoint"} {
     set options [lsort -real -index 2 $options]
 
     # Slew at the first session's hold cells
-    # A hold cell at a path input takes the far end of its driver's wire, and
-    # such inputs read up to 369.6 ps of slew at SS once routed
-    # (endpoint_hold_193836949/A, run signoff-11). The second session repairs
-    # their nets on the main session's scaled wire estimate before it reads
-    # hold. Repaired after the cells were placed, in both sessions, the nets
-    # got faster and left hold at -13.6 ps where it had read -3.2 ps (run
-    # signoff-12).
+    # Hold cells at path inputs read up to 369.6 ps of slew at SS once routed
+    # (run signoff-11), so the second session repairs their nets on the scaled
+    # wire estimate before it reads hold. Repaired after placing the cells, the
+    # nets got faster and hold read -13.6 ps instead of -3.2 ps (run signoff-12).
     if {[info exists ::env(ECO_SHIFT_PATHS)]} {
         scale_wire_rc $::env(ECO_WIRE_RC_SCALE)
         repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
@@ -388,9 +348,8 @@ if {$step eq "endpoint"} {
     }
 
     set pins [hold_paths]
-    # Endpoints under the margin in scan shift mode, from the shift reading of
-    # the same database, are planned after the functional ones with their
-    # functional room (see the shift step).
+    # Shift-mode endpoints are planned after the functional ones, with their
+    # functional setup room.
     if {[info exists ::env(ECO_SHIFT_PATHS)]} {
         set shift [open $::env(ECO_SHIFT_PATHS)]
         set count 0
@@ -409,17 +368,10 @@ if {$step eq "endpoint"} {
         close $shift
         puts "eco: $count endpoints under the margin in shift mode"
     }
-    # A pin's setup slack is that of the worst path through it, at SS, which
-    # gives the room for a cell there. A pin that this session leaves untimed
-    # in setup (a scan input, or a path of the lite clock, whose setup at SS
-    # read +184 ps at worst in run signoff-9) has unbounded room, so it takes
-    # the least delay that meets its need. Where the endpoint's room is short, an
-    # input further back on the hold path may lie off the setup path: at
-    # u_tracker.entry_data[535] the endpoint had 49.2 ps of room for a 34.8 ps
-    # need at FF, and the AO22's B2 input on its hold path 246.5 ps (run
-    # signoff-9). The cells go on the nearest input of the hold path whose
-    # room meets the need; if none has, on the input where the most FF delay
-    # fits.
+    # An input's room is its SS setup slack less the margin, and an input
+    # untimed in setup has unbounded room. The cells go on the nearest input
+    # whose room meets the need, or else where the most FF delay fits, since an
+    # input further back may lie off the setup path (run signoff-9).
     set plan {}
     set taken {}
     set ports 0
@@ -502,8 +454,8 @@ if {$step eq "lite"} {
 report_slack $out/slack.rpt repaired
 
 # Legalize only what changed
-# Cells that kept their place and size are locked, so that the placer only
-# moves new and resized cells into the free sites beside them.
+# Cells that kept their place and size are locked so that only new and
+# resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -531,7 +483,7 @@ foreach inst $locked {
 }
 check_placement
 
-# Nets whose pins changed or moved lose their wires.
+# Wires off the changed nets
 set changed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {

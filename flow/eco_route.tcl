@@ -1,12 +1,4 @@
-# Routing of the design that the ECO sessions changed
-# The ECO sessions gave each net whose pins changed or moved new guides by
-# incremental global routing; all other nets keep the guides of the route
-# stage. Every signal wire is removed and the design is routed in full from
-# these guides, as the detail stage routes it.
-# Kept wires were not routed over: on the routed database of run signoff-4,
-# with only the changed nets unrouted, the router's first iteration went from
-# no violation at 20% to 1,644,898 at 30% and held there (run eco-2), as the
-# 1,086,617 of run eco-1.
+# Routing after the ECO sessions
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -23,6 +15,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set out $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
+# Every signal wire is removed and the design is routed in full from the
+# guides, because routing only the changed nets over the kept wires went to
+# 1,644,898 violations in the first iteration (run eco-2).
 set unguided {}
 set cleared 0
 foreach net [$block getNets] {

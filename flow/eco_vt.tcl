@@ -1,10 +1,4 @@
 # Threshold swap on the routed database
-# The ECO sessions repair setup on estimated wires for the nets that they
-# change, and those nets came out of routing at up to four times their
-# estimate where they cross the context store, which turned +10.3 ps into
-# -142.6 ps at SS (run signoff-14). This stage reads the routed wires and gives
-# each LVT cell on a path short of the setup margin its SLVT twin. The twins
-# share footprint and pins, so no wire changes and no routing follows.
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -27,8 +21,8 @@ read_spef $out/routed.spef
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 read_spef $out/routed.spef
-# With both corners loaded the lite clock's latency mixes them (run eco-3), and
-# its paths keep over 180 ps of setup slack, so they are left out here.
+# The lite clock's paths are left out, since with both corners loaded its
+# latency mixes them (run eco-3) and they keep over 180 ps of setup slack.
 set_false_path -from [get_clocks lite_clk]
 set_false_path -to [get_clocks lite_clk]
 
@@ -40,8 +34,7 @@ proc report_slack {file label} {
     close $report
 }
 
-# Data-path cells of each path end, from the endpoint back to the launching
-# register or input port
+# Data-path cells of each path end
 proc path_cells {path_ends} {
     set cells {}
     foreach path_end $path_ends {
@@ -64,7 +57,7 @@ proc path_cells {path_ends} {
     return $result
 }
 
-# Hold endpoints under the margin, with their slack
+# Hold endpoints under the margin
 proc hold_ends {} {
     set ends {}
     foreach {endpoint slack names} [path_cells [find_timing_paths -path_delay min -group_path_count 100000 \
@@ -79,8 +72,11 @@ report_slack $out/slack.rpt before
 set hold_before [hold_ends]
 
 # Swaps
-# Hold cells keep their masters, since a faster hold cell undoes its hold
-# repair. The clock tree lies off the data paths and is not touched.
+# ECO nets across the context store came out of routing at up to four times
+# their estimate, turning +10.3 ps into -142.6 ps at SS (run signoff-14). We
+# give each LVT cell on a path short of the setup margin its SLVT twin, which
+# has the same footprint and pins, so no routing follows. Hold cells keep
+# their masters, since a faster hold cell undoes its hold repair.
 set swapped {}
 set report [open $out/swaps.rpt w]
 for {set pass 1} {$pass <= 20} {incr pass} {
@@ -116,9 +112,8 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 report_slack $out/slack.rpt swapped
 
 # Slew
-# A data input over the slew margin gets its driver's SLVT twin, whose
-# stronger drive sharpens the edge at the far end of a long wire. Clock nets
-# keep their drivers.
+# A data input over the slew margin gets its driver's SLVT twin for the
+# stronger drive. Clock nets keep their drivers.
 set_max_transition [expr {$::env(SLEW_LIMIT_PS) * (100 - $::env(SLEW_MARGIN_PCT)) / 100.0}] [current_design]
 report_check_types -max_slew -violators > $out/slew.rpt
 set stream [open $out/slew.rpt]
@@ -188,15 +183,15 @@ set_max_transition $::env(SLEW_LIMIT_PS) [current_design]
 report_check_types -max_slew -violators > $out/slew_limit.rpt
 
 # Output
-# Extraction drops the router's patches from the database that it reads, so
-# the swaps are applied to a fresh copy of the routed database: written from
-# this session, the GDS lost 15 wires and broke V1.M2.EN.2 34,879 times
+# Extraction drops the router's patches from the database it reads, so the
+# swaps go onto a fresh copy of the routed database. Written from this
+# session, the GDS lost 15 wires and broke V1.M2.EN.2 34,879 times
 # (run signoff-16).
 set routed [odb::dbDatabase_create]
 odb::read_db $routed $::env(INPUT_DB)
 set routed_block [[$routed getChip] getBlock]
 dict for {name master} $swapped {
-    # The database keeps the escaped names of bus bits, such as next_index\[0\]
+    # The database keeps bus bits under escaped names such as next_index\[0\].
     set session_inst [sta::sta_to_db_inst [get_cells $name]]
     set inst [$routed_block findInst [$session_inst getName]]
     set current [[$session_inst getMaster] getName]

@@ -1,4 +1,4 @@
-# Fill, final database, DEF and netlist, then timing at SS on extracted wires
+# Final database and timing
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -16,19 +16,20 @@ global_connect
 check_placement -verbose
 
 # Outputs
-# The DEF and the database go out before extraction, which drops the router's
-# patches.
+# The DEF and the database are written before extraction, which drops the
+# router's patches.
 write_db $out/$::env(DESIGN).odb
 write_def $out/$::env(DESIGN).def
 write_verilog -remove_cells $::env(FILL_CELLS) $out/$::env(DESIGN).v
 
-# Timing on extracted wires, each corner on its own parasitics
+# Timing on extracted wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/$::env(DESIGN).spef
 read_spef $out/$::env(DESIGN).spef
-# The SDC picks its port budgets' reference register from the arrivals on
-# these parasitics, and its loads are timed once they are read again.
+# The SDC is read after the parasitics because it picks its port budgets'
+# reference register from the arrivals, and the parasitics are read again to
+# time its loads.
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 read_spef $out/$::env(DESIGN).spef

@@ -1,4 +1,4 @@
-# Floorplan: outline, rows, tracks, macros, pins and taps
+# Floorplan
 
 # Views and netlist
 read_lef $::env(TECH_LEF)
@@ -28,10 +28,8 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The outline is the one fixed at RTL freeze, when the core was sized for the
-# cells and macros at the target utilization and rounded to whole rows and
-# sites. The margin is a multiple of the row height and of the M4 pitch, so
-# rows and macro pins share one grid.
+# The die size is the one fixed at RTL freeze. The margin is a multiple of the
+# row height and of the M4 pitch, so rows and macro pins share one grid.
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(SITE)]
     if {$site ne "NULL"} {
@@ -82,8 +80,8 @@ write_db $out/$::env(DESIGN).odb
 write_def $out/$::env(DESIGN).def
 
 # Macro hookup
-# The grid is built here only to prove that the upright macros reach it and
-# that their pins have access; the checkpoint above holds no grid.
+# The grid is built here only to test that the macros reach it and that their
+# pins have access. The checkpoint above holds no grid.
 source flow/grid.tcl
 source flow/macro_checks.tcl
 check_macro_power $out/macro_power.rpt

@@ -1,4 +1,4 @@
-# Global placement, with the scan chains stitched by location in between
+# Global placement
 
 read_db $::env(INPUT_DB)
 source flow/setup.tcl
@@ -9,7 +9,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set out $::env(STAGE_DIR)
 
 # Rough placement
-# It only gives the flops a place for the chain order, so it stops early.
+# This pass only places the flops for the chain order, so it stops early.
 global_placement -density $::env(PLACE_DENSITY) -overflow $::env(SCAN_PLACE_OVERFLOW)
 
 # Scan chains

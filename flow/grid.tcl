@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps, M7 straps fed at their ends
+# Power grid definition
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -16,7 +16,8 @@ add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitc
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# pdngen puts V6 cuts 34 nm apart under wide straps, where 45 nm is the rule.
+# The V6 cut pitch is set because pdngen puts cuts 34 nm apart under wide
+# straps, where the rule is 45 nm.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $::env(M6_M7_CUT_PITCH) $::env(M6_M7_CUT_PITCH)]
 
 # Macros
@@ -31,8 +32,8 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
 # Feed points
-# Each M7 strap gets a supply pin at its north and at its south end, where the
-# chip's grid meets the block; nothing else feeds the nets.
+# Each M7 strap gets a supply pin at its north and south ends, where the
+# chip's grid meets the block. Nothing else feeds the nets.
 set block [ord::get_db_block]
 set m7 [[ord::get_db_tech] findLayer M7]
 set die [$block getDieArea]

@@ -1,6 +1,7 @@
-# Hand-off views of the final layout: abstract LEF once, Liberty at one corner a session
+# Hand-off views
 
-# With both corners loaded, the fast view would take the slow clock-to-output.
+# One corner is loaded a session, since with both loaded the fast view would
+# take the slow clock-to-output.
 set corner $::env(HANDOFF_CORNER)
 set ::env(CORNERS) $corner
 suppress_message STA 1111
@@ -10,8 +11,8 @@ read_db $::env(INPUT_DB)
 source flow/setup.tcl
 set ::clock_tree_built 1
 
-# The model would count the clock port's driving cell into every arc, so the
-# SDC's driving cells are left out in this session.
+# The SDC's driving cells are left out, since the model would count the clock
+# port's driving cell into every arc.
 proc set_driving_cell {args} {}
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

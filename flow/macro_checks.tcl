@@ -1,6 +1,6 @@
-# Macro hookup: supply stripes reached by the grid, signal pins with access
+# Macro hookup checks
 
-# Every M4 supply stripe of every macro must carry at least one V4 cut of the grid.
+# Grid cuts on macro supply stripes
 proc check_macro_power {report_path} {
     set block [ord::get_db_block]
     set report [open $report_path w]
@@ -66,8 +66,9 @@ proc check_macro_power {report_path} {
     }
 }
 
-# Pin access runs on a copy of the block that holds the macros alone, since
-# the standard cells would take half an hour and are not in question here.
+# Macro pin access
+# Standard cells are removed first, since they would take half an hour and are
+# not in question here.
 proc check_macro_access {report_path} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {

@@ -9,7 +9,7 @@ set macro_groups [list \
     [list pair2 fakeram_256x128 u_pair2.*u_bank_even.* u_pair2.*u_bank_odd.* $::env(PAIR_CHANNEL)] \
     [list pair3 fakeram_256x128 u_pair3.*u_bank_even.* u_pair3.*u_bank_odd.* $::env(PAIR_CHANNEL)]]
 
-# Logic columns: one west of the groups, then one east of each group
+# Logic columns, one west of the groups and one east of each
 set column_names {lite port0 port1 tracker_west tracker_east port2 port3}
 
 set core [$block getCoreArea]
@@ -59,10 +59,10 @@ if {[llength $weights] != [llength $column_names]} {
 set weight_sum [tcl::mathop::+ {*}$weights]
 
 # Placement
-# In each group the west macro is mirrored (MY) and the east one is not (R0):
-# their pins, on the west edge in R0, then face each other across the channel.
-# Rows are 0.27 um and M4 tracks 0.048 um apart, so macros sit on 2.16 um
-# steps from the core's lower edge to keep both grids.
+# The west macro of each group is mirrored (MY) so that its pins, on the west
+# edge in R0, face the east macro's across the channel. Macros sit on 2.16 um
+# steps from the core's lower edge to keep both the 0.27 um rows and the
+# 0.048 um M4 tracks.
 set regions {}
 set x $core_x0
 foreach column $column_names weight $weights group [concat $macro_groups {{}}] {
@@ -82,9 +82,9 @@ foreach column $column_names weight $weights group [concat $macro_groups {{}}] {
         set inst [dict get $macro_insts $name $side]
         set macro_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
         set macro_height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-        # The register files stand on the south row with the SRAMs. At
-        # mid-height they were the furthest load from the M7 feed points at
-        # the strap ends, and the worst static drop (run signoff-3).
+        # The register files stand on the south row with the SRAMs, since at
+        # mid-height they were furthest from the M7 feed points and had the
+        # worst static drop (run signoff-3).
         set y [expr {$core_y0 + $::env(MACRO_SOUTH_SPACE)}]
         set y [expr {$core_y0 + 2.16 * round(($y - $core_y0) / 2.16)}]
         if {$y + $macro_height > $core_y1} {

@@ -1,4 +1,4 @@
-# Pins by group, on tracks
+# Pin placement
 
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
@@ -9,9 +9,10 @@ proc span_middle {first last} {
     expr {([lindex $first 0] + [lindex $last 1]) / 2.0}
 }
 
-# Groups: side, port patterns in order, centre along the edge, and the port
-# that takes the centre itself. Ingress port p is centred on its column and its
-# pair together; the clock sits in the middle of the north group.
+# Pin groups
+# Each entry gives the side, the port patterns in order, the centre along the
+# edge and the port at the centre itself. Ingress port p is centred on its
+# column and its pair together, and the clock sits mid-way in the north group.
 set pin_groups [list \
     [list south {dec0_*} [span_middle [dict get $regions port0] [dict get $regions pair0]]] \
     [list south {dec1_*} [span_middle [dict get $regions port1] [dict get $regions pair1]]] \
@@ -31,7 +32,7 @@ proc port_order {a b} {
     expr {($index_a eq "" ? -1 : $index_a) - ($index_b eq "" ? -1 : $index_b)}
 }
 
-# Pins land on tracks by construction; the placer's notes on snapping are noise.
+# Snapping notes are suppressed, since pins land on tracks by construction.
 suppress_message PPL 70
 
 set placed_pins [dict create]

@@ -1,4 +1,4 @@
-# Repair at the slow corner and detailed placement
+# Repair and detailed placement
 
 read_db $::env(INPUT_DB)
 source flow/setup.tcl
@@ -11,9 +11,8 @@ set block [ord::get_db_block]
 
 # Port buffers and electrical repair
 # buffer_ports and repair_design leave a net under case analysis alone, so
-# scan_en is freed for this step: it gets its port buffer and a tree for slew
-# and load. The port buffers are kept out of the buffer removal of the setup
-# repair.
+# scan_en is freed here to get its port buffer and a tree for slew and load.
+# The port buffers are kept out of the setup repair's buffer removal.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 set port_buffers {}
@@ -36,8 +35,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Setup repair
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
-# Later repairs keep every buffer, and global_connect skips cells that are
-# marked dont_touch.
+# dont_touch comes off again, since global_connect skips such cells and later
+# repairs keep every buffer.
 unset_dont_touch [get_cells $port_buffers]
 
 # Legal placement
@@ -80,5 +79,5 @@ if {$share > $::env(SLVT_SHARE_MAX)} {
 }
 
 # Congestion estimate
-# A few rounds against overflow are enough for an estimate; routing proper comes later.
+# A few rounds against overflow are enough for an estimate.
 global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $out/congestion.rpt -verbose

@@ -1,4 +1,4 @@
-# Global routing and setup repair on its parasitics, at the slow corner
+# Global routing
 
 suppress_message STA 1111
 suppress_message STA 1140
@@ -17,9 +17,9 @@ set out $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
 # Layer adjustments
-# M2 and M3 keep room for pin access. Over the macro row M1 to M4 are blocked,
-# so M6 is the only horizontal layer across it and stays open; the M7 straps
-# take about a quarter of M7 and the macro straps a tenth of M5.
+# M2 and M3 keep room for pin access. M6 stays open as the only horizontal
+# layer over the macro row, where M1 to M4 are blocked, and the straps take
+# about a quarter of M7 and a tenth of M5.
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -54,8 +54,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair2.rpt
 
 # Antennas
-# Repair needs the technology LEF's rules and a diode cell; ASAP7 has neither,
-# and the check then finds nothing.
+# Repair needs antenna rules and a diode cell, which ASAP7 lacks, so the stage
+# stops if rules appear and otherwise only runs the check.
 set rules 0
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer hasDefaultAntennaRule]} {

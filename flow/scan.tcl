@@ -1,4 +1,4 @@
-# Scan flops: every DFFHQN becomes an SDFH with its enable on scan_en
+# Scan flop insertion
 
 read_db $::env(INPUT_DB)
 source flow/setup.tcl
@@ -12,7 +12,7 @@ if {$scan_enable eq "NULL"} {
     error "scan: port scan_en drives no net"
 }
 
-# Flavour of each scan twin
+# Scan twin of each flop master
 set twins {}
 foreach pair $::env(SCAN_FLOP_SWAP) {
     lassign [split $pair :] plain scan
@@ -26,9 +26,9 @@ foreach pair $::env(SCAN_FLOP_SWAP) {
 }
 
 # Swap
-# The scan master has two pins more, which swapMaster refuses: each flop is
-# made again under its own name, with its D, CLK and QN nets, SE on scan_en
-# and SI open until the chains are stitched.
+# swapMaster refuses the scan master's two extra pins, so each flop is made
+# again under its own name with its D, CLK and QN nets, SE on scan_en and SI
+# open until the chains are stitched.
 set swapped 0
 set others {}
 foreach inst [$block getInsts] {

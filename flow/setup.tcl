@@ -1,7 +1,7 @@
-# Corners, libraries and platform scripts for every OpenROAD stage
+# Common OpenROAD setup
 
 # The platform's track and RC scripts also name M8 and above, which this stack
-# does not have: run them where they lie and skip the lines for missing layers.
+# lacks, so we run them line by line and skip lines for missing layers.
 proc source_platform {path} {
     set tech [ord::get_db_tech]
     set stream [open $path]
@@ -17,7 +17,7 @@ proc source_platform {path} {
     }
 }
 
-# Cells kept out of mapping and repair; this needs a linked design.
+# Cells kept out of mapping and repair
 proc set_flow_dont_use {} {
     foreach pattern [concat $::env(DONT_USE) $::env(REPAIR_DONT_USE)] {
         set_dont_use [get_lib_cells $pattern]
@@ -25,9 +25,9 @@ proc set_flow_dont_use {} {
 }
 
 # Corners
-# The macros have a typical view only, which serves every corner. The cell
-# views put timing groups on some output pins, which OpenSTA drops with a
-# warning each.
+# The macros have a typical view only, which serves every corner. STA-1212 is
+# suppressed because OpenSTA warns on each timing group that the cell views
+# put on some output pins.
 suppress_message STA 1212
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {

@@ -44,7 +44,7 @@ proc net_domain {net} {
     return $domain
 }
 
-# Synchronizer first stages, fed by a port
+# Net fed by an input port through buffers
 proc fed_by_port {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
@@ -92,11 +92,11 @@ if {$core_chains < 1 || $core_count > $core_chains * $length_max} {
     error "stitch: $core_count core and $lite_count lite flops do not fit $chain_count chains of $length_max"
 }
 
-# Order: bands of equal count from south to north. Each band runs west along
-# its southern half and back east along its northern half, so that a chain
-# starts and ends near its scan ports on the east edge. Run west to east only,
-# the scan input crossed the strip to the chain's first flop and missed the
-# input budget in functional mode.
+# Chain order
+# Each band runs west along its southern half and back east along its northern
+# half, so a chain starts and ends near its scan ports on the east edge. Run
+# west to east only, the scan input crossed the strip and missed the input
+# budget in functional mode.
 proc bands {entries chains} {
     set entries [lsort -integer -index 2 $entries]
     set size [expr {([llength $entries] + $chains - 1) / $chains}]

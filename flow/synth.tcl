@@ -1,4 +1,4 @@
-# Synthesis of tbr: flat, LVT, macros and clock gates kept as cells
+# Synthesis
 yosys -import
 
 set out $::env(STAGE_DIR)
@@ -44,19 +44,18 @@ hierarchy -check -top $::env(DESIGN)
 setattr -set keep 1 t:fakeram_256x128 t:fakeregfile_128x64 t:ICG*
 
 # Registers as written
-# Every RTL register is kept under its own name, so that the netlist can be
-# proved against the RTL register by register. FSM recoding would rename state
-# registers, and merging equal registers would leave RTL registers without a
-# partner. Keep is taken off before the flops are mapped, so that registers
+# Every RTL register keeps its own name so that the netlist can be proved
+# against the RTL register by register, which rules out FSM recoding and
+# register merging. Keep comes off before flop mapping so that registers
 # without a load are still removed.
 yosys proc
-# Memories become flops word by word, as written. A read address register
-# merged into a read port would leave an unnamed copy of the read pointer, and
-# widened words would rename the registers.
+# Memories become flops word by word, since a merged read address register
+# would leave an unnamed copy of the read pointer and widened words would
+# rename the registers.
 memory -nordff -nowiden
 setattr -set keep 1 t:\$*dff*
-# Split registers into single-bit flops before wreduce runs: it joins the top
-# bits of a register whose inputs are equal, keep or not.
+# Registers are split into single-bit flops before wreduce, which joins the
+# top bits of a register whose inputs are equal, keep or not.
 simplemap t:\$*dff*
 
 # Generic synthesis
@@ -76,8 +75,8 @@ dfflibmap -liberty $seq_lib {*}$dont_use
 opt
 
 # Logic
-# ABC maps for delay but inserts no buffers: without a driver and load it has
-# no model of the wires, and repair after placement buffers where they are.
+# ABC maps for delay but inserts no buffers, since it has no wire model and
+# repair after placement buffers where the wires are.
 setundef -zero
 abc -D $::env(ABC_DELAY_PS) {*}$liberty {*}$dont_use
 opt_clean -purge
