@@ -288,12 +288,6 @@ its pin, except ``lite_phase``, which goes straight to the lite gate's enable
 directly. The fold loop (entry select, XOR, write-enable
 decode) is the tightest path and stays inside the tracker.
 
-Each bit of the tracker's data is placed beside the context store's read
-data for that bit, so one entry's 256 registers spread across both context
-columns. The set-bit look-ahead and the fill strobe therefore reach them from
-register copies, one for each group of 32 data bits. Each copy is placed near
-its group, and all copies of one signal take the same next state.
-
 Units
 -----
 

@@ -493,7 +493,6 @@ module tbr #(
   wire [255:0]          tracker_write_data;
   wire                  tracker_grant;
   wire                  tracker_read_valid;
-  wire [7:0]            tracker_read_valid_copy;
   wire [255:0]          store_read_data;
   wire                  event_passed;
   wire                  event_failed;
@@ -551,7 +550,6 @@ module tbr #(
     .store_write_data    (tracker_write_data),
     .store_grant         (tracker_grant),
     .store_read_valid    (tracker_read_valid),
-    .store_read_valid_copy (tracker_read_valid_copy),
     .store_read_data     (store_read_data),
     .event_passed        (event_passed),
     .event_failed        (event_failed),
@@ -588,7 +586,6 @@ module tbr #(
     .tracker_write_data (tracker_write_data),
     .tracker_grant      (tracker_grant),
     .tracker_read_valid (tracker_read_valid),
-    .tracker_read_valid_copy (tracker_read_valid_copy),
     .loader_request     (loader_request),
     .loader_write       (loader_write),
     .loader_address     (loader_address),

@@ -13,7 +13,6 @@ module tbr_context_store (
   input  [255:0]     tracker_write_data,
   output reg         tracker_grant,
   output reg         tracker_read_valid,
-  output reg [7:0]   tracker_read_valid_copy,
 
   input              loader_request,
   input              loader_write,
@@ -99,7 +98,6 @@ module tbr_context_store (
       report_grant <= 1'b0;
       read_pending <= 3'd0;
       tracker_read_valid <= 1'b0;
-      tracker_read_valid_copy <= 8'd0;
       loader_read_valid <= 1'b0;
       report_read_valid <= 1'b0;
     end else begin
@@ -115,8 +113,6 @@ module tbr_context_store (
       report_grant <= report_wins;
       read_pending <= {report_wins, loader_wins && !loader_write, tracker_wins && !tracker_write};
       tracker_read_valid <= read_pending[0];
-      // one copy for each group of the tracker entries' data registers
-      tracker_read_valid_copy <= {8{read_pending[0]}};
       loader_read_valid <= read_pending[1];
       report_read_valid <= read_pending[2];
     end

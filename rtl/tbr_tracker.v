@@ -61,7 +61,6 @@ module tbr_tracker #(
   output reg [255:0]          store_write_data,
   input                       store_grant,
   input                       store_read_valid,
-  input  [7:0]                store_read_valid_copy,
   input  [255:0]              store_read_data,
 
   output reg                  event_passed,
@@ -114,7 +113,6 @@ module tbr_tracker #(
   reg  [ENTRIES-1:0]     allocate_onehot;
   reg  [7:0]             allocate_context;
   reg  [ENTRIES-1:0]     fill_onehot;
-  reg  [ENTRIES-1:0]     fill_ready_onehot;
   reg  [ENTRIES-1:0]     wake_onehot;
   reg  [ENTRIES-1:0]     writeback_onehot;
   reg  [ENTRIES-1:0]     release_onehot;
@@ -140,7 +138,6 @@ module tbr_tracker #(
         .allocate           (allocate_onehot[e]),
         .allocate_context   (allocate_context),
         .fill               (fill_onehot[e]),
-        .fill_group         ({8{fill_ready_onehot[e]}} & store_read_valid_copy),
         .fill_data          (store_read_data),
         .writeback_start    (writeback_onehot[e]),
         .release_entry      (release_onehot[e]),
@@ -498,7 +495,6 @@ module tbr_tracker #(
     allocate_onehot = (free_pick_q & {ENTRIES{alloc_from_free}}) | (wb_onehot & {ENTRIES{alloc_from_evict}});
     allocate_context = (alloc_state == ALLOC_IDLE) ? l1_context : alloc_context;
     fill_onehot = alloc_onehot & {ENTRIES{fill_arrives}};
-    fill_ready_onehot = alloc_onehot & {ENTRIES{alloc_state == ALLOC_FILL}};
     // Superset of answer_onehot and fill_onehot from registers only: a lookup
     // answer needs l1_valid and a hit, and a fill needs the FILL state.
     wake_onehot = (l1_hit & {ENTRIES{l1_valid}}) | (alloc_onehot & {ENTRIES{alloc_state == ALLOC_FILL}});

@@ -24,7 +24,6 @@ module tbr_tracker_entry (
   input          allocate,
   input  [7:0]   allocate_context,
   input          fill,
-  input  [7:0]   fill_group,
   input  [255:0] fill_data,
   input          writeback_start,
   input          release_entry,
@@ -69,32 +68,19 @@ module tbr_tracker_entry (
   wire         done = data_q[255];
 
   // Fold
-  // The data registers lie spread across the context store, so the set bit
-  // and the fill reach them from register copies, one per 32-bit group, which
-  // the placer can put beside their groups. The top group takes no set bit.
   wire status_passed = apply_status == 2'd0;
   wire status_failed = apply_status == 2'd1;
   reg  bit_was_set;
-  reg  [6:0] bit_was_set_copy;
   wire set_bit = apply_hit & status_passed & !bit_was_set;
   wire duplicate = apply_hit & status_passed & bit_was_set;
-  wire [6:0] set_bit_group = {7{apply_hit & status_passed}} & ~bit_was_set_copy;
-  wire new_failure = apply_hit & status_failed & !bit_was_set_copy[6];
+  wire new_failure = apply_hit & status_failed & !bit_was_set;
   wire counted = apply_hit & !apply_status[1];
   wire remaining_nonzero = |remaining;
   wire complete = counted & (remaining == 8'd1);
 
-  wire [223:0] set_bit_wide;
-  genvar b;
-  generate
-    for (b = 0; b < 224; b = b + 1) begin : g_set_bit
-      assign set_bit_wide[b] = set_bit_group[b / 32];
-    end
-  endgenerate
-
-  wire [151:0] bitmap_folded = bitmap | (apply_index_onehot & set_bit_wide[151:0]);
-  wire [23:0]  crc_folded = crc ^ (apply_product & set_bit_wide[175:152]);
-  wire [7:0]   passed_folded = passed + {7'd0, set_bit_group[5]};
+  wire [151:0] bitmap_folded = bitmap | (apply_index_onehot & {152{set_bit}});
+  wire [23:0]  crc_folded = crc ^ (apply_product & {24{set_bit}});
+  wire [7:0]   passed_folded = passed + {7'd0, set_bit};
   wire [7:0]   remaining_folded = remaining - {7'd0, counted & remaining_nonzero};
   wire [7:0]   cbg_fail_folded = cbg_fail | (apply_cbg_onehot & {8{new_failure}});
 
@@ -118,11 +104,8 @@ module tbr_tracker_entry (
   // it stale for one cycle, but no fold reaches an entry that soon after.
   wire [255:0] bitmap_wide = {104'd0, bitmap};
 
-  wire next_bit_set = !tb_crc_failure && (bitmap_wide[next_index] || (set_bit && next_index_same));
-
   always @(posedge clk) begin
-    bit_was_set <= next_bit_set;
-    bit_was_set_copy <= {7{next_bit_set}};
+    bit_was_set <= !tb_crc_failure && (bitmap_wide[next_index] || (set_bit && next_index_same));
   end
 
   // Entry update. The clock gate's enable is taken from registered terms:
@@ -187,25 +170,22 @@ module tbr_tracker_entry (
     end else if (completing_q) begin
       ack_q <= tb_ack;
     end
-  end
 
-  wire [255:0] data_folded;
-  assign data_folded[151:0] = tb_crc_failure ? 152'd0 : bitmap_folded;
-  assign data_folded[175:152] = tb_crc_failure ? 24'd0 : crc_folded;
-  assign data_folded[183:176] = tb_crc_failure ? 8'd0 : passed_folded;
-  assign data_folded[191:184] = remaining_folded;
-  assign data_folded[199:192] = cbg_fail_folded;
-  assign data_folded[254:200] = data_q[254:200];
-  assign data_folded[255] = done | complete;
-
-  integer group;
-  always @(posedge entry_clk) begin
-    for (group = 0; group < 8; group = group + 1) begin
-      if (fill_group[group]) begin
-        data_q[32*group +: 32] <= fill_data[32*group +: 32];
+    if (fill) begin
+      data_q <= fill_data;
+    end else begin
+      if (tb_crc_failure) begin
+        data_q[151:0] <= 152'd0;
+        data_q[175:152] <= 24'd0;
+        data_q[183:176] <= 8'd0;
       end else begin
-        data_q[32*group +: 32] <= data_folded[32*group +: 32];
+        data_q[151:0] <= bitmap_folded;
+        data_q[175:152] <= crc_folded;
+        data_q[183:176] <= passed_folded;
       end
+      data_q[191:184] <= remaining_folded;
+      data_q[199:192] <= cbg_fail_folded;
+      data_q[255] <= done | complete;
     end
   end
 
