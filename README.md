@@ -18,7 +18,9 @@ in `doc/design_review.rst`, and the notes for chip integration are in
 
 Release 1.0 is commit f934762, with the figures of run signoff-14. The
 latest run, signoff-17, is on the flow of commit e840875 (merged into the
-main line as d4e3be8) and supersedes those figures. The block is **not
+main line as d4e3be8) and supersedes those figures. Run signoff-18 tried
+register copies in the tracker and is worse at setup, so its RTL change was
+reverted and run signoff-17 remains the best result. The block is **not
 signed off**. The sign-off of run signoff-17 ends in `SIGNOFF OPEN`: 25
 checks pass, and `slack`, `clocks` and `electrical` are open. Setup at SS
 misses by 33.6 ps on 5 endpoints, nine clock leaf inputs of one gated tree
@@ -89,9 +91,11 @@ Open, with figures and causes in `signoff/pending`:
   cells of short paths their SLVT twins on the routed database, which needs
   no new routing. What is left runs from the entries' `bit_was_set` and from
   `tracker_read_valid` to the entries' data registers, through fanout
-  buffers whose wires cross the context store. A register copy of the fill
-  and fold selects beside each group of entries would shorten them, and is
-  not made.
+  buffers whose wires cross the context store. Register copies of both
+  selects, one for each group of 32 data bits, met those paths in run
+  signoff-18. Its ECO then put hold cells at the context store's write-data
+  pins on wires that route around the macro, and setup at SS fell to
+  -296.5 ps there, so the copies were reverted (see the run's record).
 - Register skew, mean insertion and clock slew. The tracker entries' gated
   trees cross the context store's macros on wires that route at up to twice
   their estimate (run signoff-10). Copying each clock gate into the regions
