@@ -34,7 +34,7 @@ signoff-14 sign-off          -0.143   -10.93   -0.021 0        0     n/a     121
 signoff-15 final stage       -0.073   -3.32    +0.012 0        0     n/a     n/a
 signoff-16 sign-off          -0.037   -0.07    -0.021 0        fail  n/a     n/a
 signoff-17 sign-off          -0.034   -0.07    +0.001 0        0     18,202  121,266
-signoff-18 sign-off          -0.297   -1.73    -0.004 0        0     n/a     n/a
+signoff-18 sign-off          -0.297   -1.73    -0.004 0        0     18,470  n/a
 ========== ================= ======== ======== ====== ======== ===== ======= ========
 
 Cells are the synthesized count for global-1, the placed standard cells,
@@ -104,4 +104,5 @@ cells are the standard cells that ``make check-slvt`` counts.
 
 For signoff-18 the WNS and hold are sign-off's own (the worst of SS, TT and
 FF in both modes), the TNS is sign-off's at SS and DRC is sign-off's deck on
-the GDS. It ran without ``--record``, and its RTL change was reverted.
+the GDS, and the area is sign-off's cell area in um2. It ran without
+``--record``, and its RTL change was reverted.

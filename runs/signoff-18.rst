@@ -101,9 +101,17 @@ pending rows still name run signoff-17's figures):
   register directly on a second-level net of entries 6 and 2. Three port
   registers lie more than 45.2 ps from the mean at SS, worst
   ``u_tracker.entry_data[2415]`` at +71.6 ps.
-- ``drc``, ``lvs``, ``equiv``, ``rtl``, ``gatesim``, ``mutants`` (the same
-  three survivors), ``crossings`` and the rest of the checks that had
-  reported by then passed.
+- ``record`` failed against run signoff-17's figures in
+  ``runs/signoff.csv``, as expected of a run with other RTL: setup
+  -0.29652 ns against -0.033573, and 99,144 synthesized cells against
+  96,379, and 1,004,550 um of wire against 971,980 um.
+- ``ir``: 1.356% at the worst point (9.49 mV), and ``power``: 91.17 mW at TT
+  on the workload, 43.38 mW of it in the macros and 1.74 mW leakage (an
+  estimate, on typical-only macro views). Both pass.
+- ``drc``, ``lvs``, ``routing``, ``equiv``, ``rtl``, ``gatesim``,
+  ``mutants`` (the same three survivors), ``crossings`` and the other checks
+  pass. The last line is ``SIGNOFF FAIL tbr (not signed off): 25 passed;
+  failed: record; open: slack, clocks, electrical``.
 
 Against run signoff-17, by class:
 
