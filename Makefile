@@ -273,9 +273,11 @@ $(DETAIL_DB): build/flow/detail.stamp
 $(DETAIL_DB): export STAGE_DIR := build/detail
 $(DETAIL_DB): export INPUT_DB := $(ROUTE_DB)
 
-# ECO on the routed database: clock slew at TT, then SS and FF together, hold cells at endpoints
-# twice (the second time for the shift mode's endpoints too), FF alone for the lite clock, then routing
+# ECO on the routed database: clock slew at TT and routing, then SS and FF together, hold cells at
+# endpoints twice (the second time for the shift mode's endpoints too), FF alone for the lite clock,
+# then routing
 ECO_CLOCK_DB := build/eco/clock/$(DESIGN).odb
+ECO_CLOCK_ROUTE_DB := build/eco/clock_route/$(DESIGN).odb
 ECO_MAIN_DB := build/eco/main/$(DESIGN).odb
 ECO_ENDPOINT_DB := build/eco/endpoint/$(DESIGN).odb
 ECO_ENDPOINT2_DB := build/eco/endpoint2/$(DESIGN).odb
@@ -291,12 +293,22 @@ $(ECO_CLOCK_DB): export STAGE_DIR := build/eco/clock
 $(ECO_CLOCK_DB): export INPUT_DB := $(DETAIL_DB)
 $(ECO_CLOCK_DB): export ECO_STEP := clock
 
-build/flow/eco_main.stamp: $(ECO_CLOCK_DB) FORCE
-	@$(STAMP) $@ $(ECO_CLOCK_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
+# The repair sessions read the clock buffers' nets on routed wires, because on
+# the estimate their long input wires read up to 124 ps fast at FF and hold
+# fell to -97.4 ps at FF once routed (run eco-6).
+build/flow/eco_clock_route.stamp: $(ECO_CLOCK_DB) FORCE
+	@$(STAMP) $@ $(ECO_CLOCK_DB) $(SDC_FUNC) flow/setup.tcl flow/eco_route.tcl $(call values,$(eco_settings))
+$(ECO_CLOCK_ROUTE_DB): build/flow/eco_clock_route.stamp
+	$(call stage,$(OPENROAD) flow/eco_route.tcl)
+$(ECO_CLOCK_ROUTE_DB): export STAGE_DIR := build/eco/clock_route
+$(ECO_CLOCK_ROUTE_DB): export INPUT_DB := $(ECO_CLOCK_DB)
+
+build/flow/eco_main.stamp: $(ECO_CLOCK_ROUTE_DB) FORCE
+	@$(STAMP) $@ $(ECO_CLOCK_ROUTE_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
 $(ECO_MAIN_DB): build/flow/eco_main.stamp
 	$(call stage,$(OPENROAD) flow/eco.tcl)
 $(ECO_MAIN_DB): export STAGE_DIR := build/eco/main
-$(ECO_MAIN_DB): export INPUT_DB := $(ECO_CLOCK_DB)
+$(ECO_MAIN_DB): export INPUT_DB := $(ECO_CLOCK_ROUTE_DB)
 $(ECO_MAIN_DB): export ECO_STEP := main
 
 build/flow/eco_endpoint.stamp: $(ECO_MAIN_DB) FORCE
