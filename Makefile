@@ -237,8 +237,7 @@ route_settings := $(library_settings) SDC_FUNC SETUP_MARGIN_PS SLEW_MARGIN_PCT H
 detail_settings := $(library_settings) SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     DETAIL_ROUTE_ITERATIONS
 eco_settings := $(route_settings) DETAIL_ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS PORT_BUFFER \
-    HOLD_CELL_DELAYS_PS TIE_LOW TIE_HIGH SLEW_LIMIT_PS SLEW_BUFFER ECO_WIRE_RC_SCALE \
-    LIBS_TT CLOCK_SLEW_LIMIT_PS CLOCK_BUFFER_SLEW_PS CLOCK_SLEW_BUFFER CLOCK_SLEW_REACH_UM
+    HOLD_CELL_DELAYS_PS TIE_LOW TIE_HIGH SLEW_LIMIT_PS SLEW_BUFFER ECO_WIRE_RC_SCALE
 final_settings := $(library_settings) SDC_FUNC FILL_CELLS
 gds_settings := DESIGN TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS GDS_EMPTY
 export $(sort $(route_settings) $(detail_settings) $(eco_settings) $(final_settings) $(gds_settings))
@@ -273,11 +272,8 @@ $(DETAIL_DB): build/flow/detail.stamp
 $(DETAIL_DB): export STAGE_DIR := build/detail
 $(DETAIL_DB): export INPUT_DB := $(ROUTE_DB)
 
-# ECO on the routed database: clock slew at TT and routing, then SS and FF together, hold cells at
-# endpoints twice (the second time for the shift mode's endpoints too), FF alone for the lite clock,
-# then routing
-ECO_CLOCK_DB := build/eco/clock/$(DESIGN).odb
-ECO_CLOCK_ROUTE_DB := build/eco/clock_route/$(DESIGN).odb
+# ECO on the routed database: SS and FF together, hold cells at endpoints twice (the second
+# time for the shift mode's endpoints too), FF alone for the lite clock, then routing
 ECO_MAIN_DB := build/eco/main/$(DESIGN).odb
 ECO_ENDPOINT_DB := build/eco/endpoint/$(DESIGN).odb
 ECO_ENDPOINT2_DB := build/eco/endpoint2/$(DESIGN).odb
@@ -285,30 +281,12 @@ ECO_LITE_DB := build/eco/lite/$(DESIGN).odb
 ECO_SHIFT_PATHS := build/eco/shift/hold_paths.txt
 ECO_ROUTE_DB := build/eco/route/$(DESIGN).odb
 
-build/flow/eco_clock.stamp: $(DETAIL_DB) FORCE
+build/flow/eco_main.stamp: $(DETAIL_DB) FORCE
 	@$(STAMP) $@ $(DETAIL_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
-$(ECO_CLOCK_DB): build/flow/eco_clock.stamp
-	$(call stage,$(OPENROAD) flow/eco.tcl)
-$(ECO_CLOCK_DB): export STAGE_DIR := build/eco/clock
-$(ECO_CLOCK_DB): export INPUT_DB := $(DETAIL_DB)
-$(ECO_CLOCK_DB): export ECO_STEP := clock
-
-# The repair sessions read the clock buffers' nets on routed wires, because on
-# the estimate their long input wires read up to 124 ps fast at FF and hold
-# fell to -97.4 ps at FF once routed (run eco-6).
-build/flow/eco_clock_route.stamp: $(ECO_CLOCK_DB) FORCE
-	@$(STAMP) $@ $(ECO_CLOCK_DB) $(SDC_FUNC) flow/setup.tcl flow/eco_route.tcl $(call values,$(eco_settings))
-$(ECO_CLOCK_ROUTE_DB): build/flow/eco_clock_route.stamp
-	$(call stage,$(OPENROAD) flow/eco_route.tcl)
-$(ECO_CLOCK_ROUTE_DB): export STAGE_DIR := build/eco/clock_route
-$(ECO_CLOCK_ROUTE_DB): export INPUT_DB := $(ECO_CLOCK_DB)
-
-build/flow/eco_main.stamp: $(ECO_CLOCK_ROUTE_DB) FORCE
-	@$(STAMP) $@ $(ECO_CLOCK_ROUTE_DB) $(SDC_FUNC) flow/setup.tcl flow/eco.tcl $(call values,$(eco_settings))
 $(ECO_MAIN_DB): build/flow/eco_main.stamp
 	$(call stage,$(OPENROAD) flow/eco.tcl)
 $(ECO_MAIN_DB): export STAGE_DIR := build/eco/main
-$(ECO_MAIN_DB): export INPUT_DB := $(ECO_CLOCK_ROUTE_DB)
+$(ECO_MAIN_DB): export INPUT_DB := $(DETAIL_DB)
 $(ECO_MAIN_DB): export ECO_STEP := main
 
 build/flow/eco_endpoint.stamp: $(ECO_MAIN_DB) FORCE

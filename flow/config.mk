@@ -30,7 +30,6 @@ stdcell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_$(2)_nldm_211120.lib.gz \
 # LVT maps the logic, SLVT serves repair, RVT holds the lite clock gate and the port driver.
 LIBS_SS := $(call stdcell_libs,L,SS) $(call stdcell_libs,SL,SS) $(call stdcell_libs,R,SS)
 LIBS_FF := $(call stdcell_libs,L,FF) $(call stdcell_libs,SL,FF) $(call stdcell_libs,R,FF)
-LIBS_TT := $(call stdcell_libs,L,TT) $(call stdcell_libs,SL,TT) $(call stdcell_libs,R,TT)
 # Setup is repaired at SS up to placement; FF joins with hold repair after the clock tree.
 CORNERS := ss
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx*
@@ -99,15 +98,6 @@ SLEW_MARGIN_PCT := 20
 SLEW_LIMIT_PS := 320
 # Buffer that the ECO puts before loads of a routed wire that are over the margin
 SLEW_BUFFER := BUFx4_ASAP7_75t_L
-# Clock pins' slew limit at TT, from the sign-off's clock check
-CLOCK_SLEW_LIMIT_PS := 60
-# Clock buffer inputs over this slew at TT arrive late against the other
-# leaves of their gate (entry 2's leaf 4 took 114.6 ps at SS on the routed
-# wires of run signoff-17, where a leaf near its driver takes about 25 ps).
-CLOCK_BUFFER_SLEW_PS := 100
-# Buffer and reach of the ECO's clock slew groups
-CLOCK_SLEW_BUFFER := BUFx12_ASAP7_75t_L
-CLOCK_SLEW_REACH_UM := 30
 # Buffer beside every port but the clock
 PORT_BUFFER := BUFx4_ASAP7_75t_L
 MIN_ROUTING_LAYER := M2

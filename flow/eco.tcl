@@ -11,8 +11,7 @@ read_db $::env(INPUT_DB)
 # lite clock's hold is repaired at FF alone, since with both corners loaded
 # its latency at FF is read on SS delays and repair chased 130 ps hold misses
 # that neither corner has (run eco-1).
-# The clock step reads TT, the corner of the clock pins' slew limit.
-set ::env(CORNERS) [dict get {clock tt main {ss ff} endpoint {ss ff} shift ff lite ff} $step]
+set ::env(CORNERS) [dict get {main {ss ff} endpoint {ss ff} shift ff lite ff} $step]
 
 # Clock gate views for shift mode
 # The kit's ICG views condition the falling clock arc on ENA or SE, so with
@@ -221,81 +220,6 @@ if {$step eq "main"} {
         incr port_buffers
     }
     puts "eco: $port_buffers port buffers"
-}
-
-# Clock slew on routed wires
-# Run signoff-17 left 26 register and gate clock pins over the 60 ps limit at
-# TT and 9 leaf buffer inputs over 320 ps at SS. They are loads far from their
-# driver, such as leaves across the context store from the second-level buffer
-# of a tracker entry, and such leaves also arrive late against the other
-# leaves of their gate. Each group of loads over the margin, or of buffers over
-# CLOCK_BUFFER_SLEW_PS, within reach of one another gets a clock buffer at its
-# centre. Macro clock pins are left out, because a buffer there would delay the
-# SRAM's read data.
-if {$step eq "clock"} {
-    set keep [expr {(100 - $::env(SLEW_MARGIN_PCT)) / 100.0}]
-    set pin_limit [expr {$::env(CLOCK_SLEW_LIMIT_PS) * $keep}]
-    set buffer_limit $::env(CLOCK_BUFFER_SLEW_PS)
-    set reach $::env(CLOCK_SLEW_REACH_UM)
-    set micron [$block getDbUnitsPerMicron]
-    set groups {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set slow {}
-        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-            if {[get_property $pin direction] ne "input"} {
-                continue
-            }
-            set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-            if {[$master isBlock]} {
-                continue
-            }
-            set limit [expr {[string match BUF* [$master getName]] ? $buffer_limit : $pin_limit}]
-            if {[get_property $pin slew_max] <= $limit} {
-                continue
-            }
-            set box [[sta::sta_to_db_pin $pin] getBBox]
-            lappend slow [list [get_full_name $pin] [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}]]
-        }
-        # Groups by distance from the westmost load left
-        set slow [lsort -real -index 1 $slow]
-        while {[llength $slow]} {
-            lassign [lindex $slow 0] -> x0 y0
-            set group {}
-            set rest {}
-            foreach load $slow {
-                lassign $load name x y
-                if {abs($x - $x0) + abs($y - $y0) <= $reach} {
-                    lappend group $load
-                } else {
-                    lappend rest $load
-                }
-            }
-            lappend groups [$net getName] $group
-            set slow $rest
-        }
-    }
-    set clock_buffers 0
-    foreach {net group} $groups {
-        set names {}
-        set x 0.0
-        set y 0.0
-        foreach load $group {
-            lappend names [lindex $load 0]
-            set x [expr {$x + [lindex $load 1] / [llength $group]}]
-            set y [expr {$y + [lindex $load 2] / [llength $group]}]
-        }
-        set name clock_slew_$clock_buffers
-        insert_buffer -buffer_cell $::env(CLOCK_SLEW_BUFFER) -load_pins [get_pins $names] \
-            -buffer_name $name -net_name ${name}_net -location [list $x $y]
-        [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $names 0]]]] setSigType CLOCK
-        puts [format "eco: net %s, %d clock loads over the margin, %s at (%.1f, %.1f) um" $net [llength $names] \
-            $::env(CLOCK_SLEW_BUFFER) $x $y]
-        incr clock_buffers
-    }
-    puts "eco: $clock_buffers clock slew buffers"
 }
 
 # Repair

@@ -35,6 +35,8 @@ signoff-15 final stage       -0.073   -3.32    +0.012 0        0     n/a     n/a
 signoff-16 sign-off          -0.037   -0.07    -0.021 0        fail  n/a     n/a
 signoff-17 sign-off          -0.034   -0.07    +0.001 0        0     18,202  121,266
 signoff-18 sign-off          -0.297   -1.73    -0.004 0        0     18,470  n/a
+eco-6      final stage       -0.075   -0.44    -0.097 0        0     n/a     n/a
+eco-7      final stage       -0.068   -3.05    -0.042 0        0     n/a     n/a
 ========== ================= ======== ======== ====== ======== ===== ======= ========
 
 Cells are the synthesized count for global-1, the placed standard cells,
@@ -106,3 +108,8 @@ For signoff-18 the WNS and hold are sign-off's own (the worst of SS, TT and
 FF in both modes), the TNS is sign-off's at SS and DRC is sign-off's deck on
 the GDS, and the area is sign-off's cell area in um2. It ran without
 ``--record``, and its RTL change was reverted.
+
+For eco-6 and eco-7 the setup slack and TNS are the flow's final report (SS
+and FF read together), hold is a reading at FF alone on the final SPEF, and
+DRC is the router's count. Sign-off was not run on them, and their clock
+step was taken out of the flow.

@@ -103,7 +103,12 @@ Open, with figures and causes in `signoff/pending`:
   run signoff-14 has 191.3 ps, but raised the mean insertion to 476.9 ps and
   spread the port registers to +43.7 ps, and was not taken (run
   signoff-13). The clock slew misses are registers hung directly on a
-  second-level net of entry 8's gated tree.
+  second-level net of entry 8's gated tree. Clock buffers at the centres of
+  the slow clock loads, put in on the routed database ahead of the ECO's
+  repair, met the clock slew and the clock leaf slew but made the gated
+  trees later, and hold missed at FF by 42.1 ps with setup at -68.0 ps
+  (runs eco-6 and eco-7, read with OpenROAD on the final SPEF, without
+  sign-off), so that step was taken out.
 - Slew on nine clock leaf inputs of one second-level net of entry 6's gated
   tree at SS (three at TT, two at FF), which the ECO leaves alone as a clock
   net (run signoff-17).
