@@ -40,7 +40,7 @@ def spread(run, blocks, first_port=0):
 def error_on_block(run, tb, index, kind=ERR_SLVERR):
     # Whole lines of one block, so that no burst of a neighbour meets them
     assert tb.p % 16 == 0
-    address = run.model.core_base + tb.offset * 64 + index * tb.p
+    address = run.pdu_address(tb) + index * tb.p
     run.error_region(address, address + tb.p, kind)
 
 
@@ -356,8 +356,8 @@ def errors():
     first = run.next_offset
     every = [run.tb(context >> 4, context & 15, 1, 16 + context % 32, kind=context & 1)
              for context in range(256)]
-    low = run.model.core_base + first * 64
-    run.error_region(low, run.model.core_base + run.next_offset * 64, ERR_SLVERR)
+    low = run.lite_base + first * 64
+    run.error_region(low, run.lite_base + run.next_offset * 64, ERR_SLVERR)
     for half in range(2):
         tbs = every[128 * half:128 * half + 128]
         run.commit([run.fresh(tb) for tb in tbs])
@@ -496,7 +496,7 @@ def backpressure():
            for h, (c, p) in enumerate(shapes)]
     run.commit([tb.grant(1, 0) for tb in tbs])
     for tb, kind in zip((tbs[1], tbs[3], tbs[6]), (ERR_SLVERR, ERR_DECERR, ERR_BID)):
-        address = run.model.core_base + tb.offset * 64
+        address = run.pdu_address(tb)
         run.error_region(address, address + tb.pdu_bytes, kind)
     blocks = [tb.block(i, 0) for i in range(6) for tb in tbs if i < tb.c]
     spread(run, blocks)

@@ -332,6 +332,9 @@ class Context:
     remaining: int = 0
     cbg_fail: int = 0
     error: bool = False
+    base: int = 0
+    holding: bool = False
+    acked: bool = False
 
 
 class ScenarioError(Exception):
@@ -348,7 +351,6 @@ class Model:
         self.contexts = [Context() for _ in range(256)]
         self.counters = {name: 0 for name, _ in COUNTERS}
         self.active_bank = 0
-        self.core_base = 0
         self.core_accept = 0
 
     def clone(self):
@@ -358,22 +360,43 @@ class Model:
         other.contexts = [copy.copy(c) for c in self.contexts]
         other.counters = dict(self.counters)
         other.active_bank = self.active_bank
-        other.core_base = self.core_base
         other.core_accept = self.core_accept
         return other
 
+    def base_taken(self, base, unsure=()):
+        """Whether a COMMIT with this BASE is taken, or None when that hangs on
+        contexts in unsure, or ACKed ones, releasing their bases first."""
+        held, maybe = set(), set()
+        for number, state in enumerate(self.contexts):
+            if state.holding:
+                (maybe if state.acked or number in unsure else held).add(state.base)
+        maybe = sorted(maybe - held)
+        outcomes = set()
+        for pick in range(1 << len(maybe)):
+            kept = held | {value for bit, value in enumerate(maybe) if pick >> bit & 1}
+            outcomes.add(base in kept or len(kept) < 4)
+        return outcomes.pop() if len(outcomes) == 1 else None
+
+    def release_described(self):
+        for state in self.contexts:
+            if state.acked:
+                state.holding = False
+
     def commit(self, grants, base, accept):
         self.active_bank ^= 1
-        self.core_base = base
         self.core_accept = accept
         for grant in grants:
-            self.apply_grant(grant)
+            self.apply_grant(grant, base)
 
-    def apply_grant(self, g):
+    def apply_grant(self, g, base):
         state = self.contexts[g.context]
         new = (not state.granted) or g.ndi != state.ndi
         if new:
             state.bitmap, state.crc, state.passed, state.error = 0, 0, 0, False
+        # The loader waits for an ACKed context's descriptor fields, so its base is free by now
+        if new or not state.holding or state.acked:
+            state.base, state.holding = base, True
+        state.acked = False
         groups = cbg_count(g.c, g.m)
         if g.cbgti >> groups:
             raise ScenarioError("grant names CBGs above its count")
@@ -386,7 +409,7 @@ class Model:
         state.remaining = sum(1 for i in range(g.c) if accepted >> cbg_of(i, g.c, g.m) & 1)
 
     def pdu_address(self, state):
-        return (self.core_base + state.offset * 64) & ((1 << 40) - 1)
+        return (state.base + state.offset * 64) & ((1 << 40) - 1)
 
     def write_error(self, address, count):
         for low, high, _ in self.error_regions:
@@ -467,6 +490,7 @@ class Model:
         if full and state.crc == 0:
             if state.cbg_fail:
                 raise ScenarioError("a CBG failed and passed in one acknowledged transmission")
+            state.acked = True
             self.counters["tb_ack"] += 1
             cbg = (1 << groups) - 1
             return [("feedback", number, state.tx, 1, cbg),
@@ -662,12 +686,26 @@ class Scenario:
                 raise ScenarioError(f"context {g.context:#x} reused before its feedback")
         if any(block.context in contexts for _, block in self.pending):
             raise ScenarioError("blocks in flight for a context that this commit grants")
-        if self.pending and self.lite_base != self.model.core_base:
-            raise ScenarioError("base changes while blocks are in flight")
+        taken = self.commit_taken({block.context for _, block in self.pending})
+        if taken is None:
+            raise ScenarioError("whether the commit is taken depends on descriptors not yet read")
         if wait_loader:
             self.poll(REG_STATUS, 0, STATUS_LOADER_BUSY | STATUS_CORE_BUSY)
-        self.lite_write(REG_COMMIT, len(grants) if count is None else count)
-        self.model.commit(grants[:128], self.lite_base, self.lite_ctrl)
+        self.lite_write(REG_COMMIT, len(grants) if count is None else count,
+                        response=OKAY if taken else SLVERR)
+        if taken:
+            self.model.commit(grants[:128], self.lite_base, self.lite_ctrl)
+        return taken
+
+    def commit_taken(self, unsure=None):
+        if unsure is None:
+            unsure = {block.context for _, block in self.pending}
+        return self.model.base_taken(self.lite_base, unsure)
+
+    def pdu_address(self, tb):
+        state = self.model.contexts[tb.context]
+        assert state.holding, "the TB's context holds no base"
+        return state.base + tb.offset * 64
 
     def counters(self):
         for name, address in COUNTERS:
@@ -776,6 +814,8 @@ class Scenario:
     def quiet(self, timeout=LONG, descriptors=True):
         self.sync(timeout)
         self.emit("wait_quiet", timeout=timeout, feedback=1, descriptors=int(descriptors), writes=1)
+        if descriptors:
+            self.model.release_described()
         for write in self.tentative:
             write[3] = 1
         self.tentative = []
@@ -812,7 +852,9 @@ class Scenario:
 
     # allocation
 
-    def tb(self, ue, harq, c, p, kind=0, m=1, gap=1):
+    def tb(self, ue, harq, c, p, kind=0, m=1, gap=1, offset=None):
+        if offset is not None:
+            self.next_offset = offset
         tb = Tb(ue, harq, c, p, self.next_offset, self.random.getrandbits(64), kind, m)
         self.next_offset += -(-tb.pdu_bytes // 64) + gap
         return tb
