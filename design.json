@@ -68,6 +68,7 @@
       "+test=entries",
       "+test=loader",
       "+test=short",
+      "+test=descriptors",
       "+test=workload +fabric=aw_waits_for_w"
     ]
   },

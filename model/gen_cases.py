@@ -37,6 +37,16 @@ def spread(run, blocks, first_port=0):
         run.send((first_port + number) % 4, block)
 
 
+def arrive(run, events):
+    """Sends (cycle, port, block) events, each at its cycle from now."""
+    now = 0
+    for cycle, port, block in sorted(events, key=lambda event: event[:2]):
+        if cycle > now:
+            run.wait(cycle - now)
+            now = cycle
+        run.send(port, block)
+
+
 def error_on_block(run, tb, index, kind=ERR_SLVERR):
     # Whole lines of one block, so that no burst of a neighbour meets them
     assert tb.p % 16 == 0
@@ -742,6 +752,55 @@ def short():
     return run
 
 
+# descriptors
+
+def descriptors():
+    run = Scenario("descriptors", 1010, 100000)
+    start(run, 0x12_4000_0000)
+
+    # Ten small TBs ahead put ue 11's at offsets 0x1E, 0x21 and 0x24
+    run.note("two small commits")
+    run.next_offset = 0
+    for ue in (1, 2):
+        tbs = [run.tb(ue, h, 1, 20 + 9 * h, gap=2) for h in range(4)]
+        run.commit([tb.grant(1, 0) for tb in tbs])
+        spread(run, [tb.block(0, 0) for tb in tbs])
+        run.quiet()
+
+    run.note("ue 11 harq 14 picked first")
+    shapes = [(10, 2, 12), (10, 9, 30), (11, 0, 7), (11, 7, 6), (11, 14, 18), (12, 1, 9),
+              (12, 5, 40), (12, 12, 11), (13, 3, 25), (14, 4, 8), (14, 11, 16), (15, 6, 33),
+              (15, 13, 5)]
+    tbs = {(ue, harq): run.tb(ue, harq, 1, p, gap=2) for ue, harq, p in shapes}
+    assert [tbs[11, h].offset for h in (0, 7, 14)] == [0x1E, 0x21, 0x24]
+    run.commit([tb.grant(1, 0) for tb in tbs.values()])
+    run.wait(200)
+    # Arrival cycle, port and TB
+    arrivals = [(0, 2, 10, 2), (0, 2, 13, 3), (0, 2, 15, 6), (0, 3, 11, 14), (0, 3, 15, 13),
+                (1, 0, 11, 0), (1, 1, 11, 7), (1, 1, 14, 4), (1, 2, 10, 9), (1, 2, 12, 5),
+                (1, 2, 14, 11), (1, 3, 12, 1), (1, 3, 12, 12)]
+    arrive(run, [(cycle, port, tbs[ue, harq].block(0, 0)) for cycle, port, ue, harq in arrivals])
+    run.quiet()
+
+    # One-block TBs of a few UEs, several HARQ processes each, land within a
+    # few cycles of each other on random ports.
+    run.note("random one-block TBs")
+    for round_number in range(96):
+        ues = run.random.sample(range(16), run.random.randint(1, 3))
+        tbs = []
+        for ue in ues:
+            for harq in run.random.sample(range(16), run.random.randint(12 // len(ues), 16 // len(ues))):
+                kind = run.random.randrange(2)
+                tbs.append(run.tb(ue, harq, 1, run.random.randint(4, 60), kind=kind, gap=0))
+        run.commit([run.fresh(tb) for tb in tbs])
+        run.wait(run.random.randint(0, 300))
+        window = run.random.randint(0, 6)
+        arrive(run, [(run.random.randint(0, window), run.random.randrange(4), tb.block(0, 0)) for tb in tbs])
+        run.quiet()
+    finish(run)
+    return run
+
+
 RUNS = {
     "workload": workload,
     "latency": latency,
@@ -752,6 +811,7 @@ RUNS = {
     "entries": entries,
     "loader": loader,
     "short": short,
+    "descriptors": descriptors,
 }
 
 
