@@ -69,6 +69,8 @@
       "+test=loader",
       "+test=short",
       "+test=descriptors",
+      "+test=bases",
+      "+test=refusal",
       "+test=workload +fabric=aw_waits_for_w"
     ]
   },

@@ -12,7 +12,7 @@ from tbr_model import (  # noqa: E402
     CH_WREADY, ERR_BID, ERR_DECERR, ERR_SLVERR, GRANT_WINDOW, ID_VALUE, MODE_DELAY, MODE_OFF,
     MODE_ON, MODE_RANDOM, MODE_STRETCH, REG_BASE_HI, REG_BASE_LO, REG_COMMIT, REG_CTRL, REG_ID,
     REG_STATUS, SLVERR, STATUS_CORE_BUSY, STATUS_LOADER_BUSY, STATUS_PHASE_ERROR, Scenario,
-    self_test,
+    cbg_of, self_test,
 )
 
 COMMAND = "python3 model/gen_cases.py"
@@ -801,6 +801,164 @@ def descriptors():
     return run
 
 
+# bases
+
+def bases():
+    run = Scenario("bases", 1111, 60000)
+    start(run, 0x01_0000_0000)
+
+    run.note("case A: descriptors held")
+    run.mode(CH_DESC_READY, MODE_OFF)
+    wide = run.tb(1, 1, 3, 300, offset=1)
+    narrow = [run.tb(ue, 1, 1, 40) for ue in (2, 3, 4)]
+    assert narrow[0].offset * 64 == 0x440
+    run.commit([tb.grant(1, 0) for tb in [wide] + narrow])
+    spread(run, [wide.block(i, 0) for i in range(3)] + [tb.block(0, 0) for tb in narrow])
+    run.quiet(descriptors=False)
+    run.set_base(0x03_4000_0000)
+    late = run.tb(6, 1, 1, 40)
+    assert run.commit([late.grant(1, 0)])
+    run.mode(CH_DESC_READY, MODE_ON)
+    run.send(3, late.block(0, 0))
+    run.quiet()
+
+    run.note("case B: retransmission")
+    run.set_base(0x02_0000_0040)
+    split = run.tb(0, 4, 4, 300, m=2)
+    run.commit([split.grant(1, 0)])
+    spread(run, [split.block(i, 0, corrupt=(40, 0x08) if i == 3 else None) for i in range(4)])
+    run.feedback_barrier()
+    run.set_base(0x07_F000_1000)
+    assert run.commit([split.grant(1, 1, cbgti=0b10)])
+    run.send(1, split.block(2, 1))
+    run.send(2, split.block(3, 1))
+    run.quiet()
+
+    # Two commits a round, the second while the first one's blocks are in
+    # flight. Some TBs keep a block back for a few rounds and hold their
+    # base, so that four bases are held at times and a new one is refused.
+    run.note("random bases")
+    pool = [0x10_0000_0000 + k * 0x01_0010_0040 for k in range(6)]
+    idle = {(ue << 4) | harq for ue in range(8, 16) for harq in range(16)}
+    nacked = {}
+    held = []
+    for round_number in range(24):
+        sent = []
+        for part in range(2):
+            grants, blocks = [], []
+            if part == 0:
+                for context in run.random.sample(sorted(nacked), min(len(nacked), 3)):
+                    tb, tx, groups = nacked.pop(context)
+                    tx = (tx + 1) % 4
+                    grants.append(run.resend(tb, tx, groups))
+                    blocks += [tb.block(i, tx) for i in range(tb.c) if groups >> cbg_of(i, tb.c, tb.m) & 1]
+                    sent.append((tb, tx))
+            for context in run.random.sample(sorted(idle), run.random.randint(2, 5)):
+                idle.remove(context)
+                c = run.random.randint(1, 4)
+                p = run.random.randint(238, 500) if c > 1 else run.random.randint(4, 200)
+                tb = run.tb(context >> 4, context & 15, c, p, m=run.random.randint(1, c))
+                grants.append(run.fresh(tb))
+                kept = c > 1 and run.random.random() < 0.3
+                for i in range(c):
+                    corrupt = (run.random.randrange(p), 0x40) if run.random.random() < 0.15 else None
+                    block = tb.block(i, 0, corrupt=corrupt)
+                    if kept and i == c - 1:
+                        held.append((tb, 0, block))
+                    else:
+                        blocks.append(block)
+                if not kept:
+                    sent.append((tb, 0))
+            commit_with_random_base(run, pool, grants)
+            run.random.shuffle(blocks)
+            for block in blocks:
+                run.send(run.random.randrange(4), block)
+        for tb, tx, block in list(held):
+            if run.random.random() < 0.25:
+                held.remove((tb, tx, block))
+                run.send(run.random.randrange(4), block)
+                sent.append((tb, tx))
+        if run.random.random() < 0.5:
+            run.feedback_barrier()
+        else:
+            run.quiet()
+        for tb, tx in sent:
+            state = run.model.contexts[tb.context]
+            if state.acked:
+                idle.add(tb.context)
+            else:
+                nacked[tb.context] = (tb, tx, state.cbg_fail)
+    for tb, tx, block in held:
+        run.send(run.random.randrange(4), block)
+    finish(run)
+    return run
+
+
+def commit_with_random_base(run, pool, grants):
+    """Commits under a random base of the pool, trying first, at times, one that must be refused."""
+    unsure = {block.context for _, block in run.pending}
+    outcomes = {base: run.model.base_taken(base, unsure) for base in pool}
+    refused = [base for base in pool if outcomes[base] is False]
+    if refused and run.random.random() < 0.5:
+        run.set_base(run.random.choice(refused))
+        run.write_grants(grants)
+        assert not run.commit_only(grants)
+        run.status()
+    taken = [base for base in pool if outcomes[base]]
+    if not taken:
+        run.quiet()
+        taken = [base for base in pool if run.model.base_taken(base)]
+    run.set_base(run.random.choice(taken))
+    assert run.commit(grants)
+
+
+# refusal
+
+def refusal():
+    run = Scenario("refusal", 1212, 40000)
+    start(run, 0x04_0000_0000)
+
+    run.note("case C: four bases held")
+    kept = [0x04_0000_0000, 0x05_0000_0040, 0x06_1000_0000, 0x07_0000_0080]
+    tbs = []
+    for number, base in enumerate(kept):
+        run.set_base(base)
+        tb = run.tb(3, number, 2, 300)
+        assert run.commit([tb.grant(1, 0)])
+        run.send(number, tb.block(0, 0))
+        tbs.append(tb)
+    run.sync()
+
+    run.note("a fifth base refused")
+    run.set_base(0x08_0000_0000)
+    extra = run.tb(3, 4, 1, 40)
+    run.write_grants([extra.grant(1, 0)])
+    run.status()
+    assert not run.commit_only([extra.grant(1, 0)])
+    run.status()
+    run.send(0, extra.block(0, 0))
+    run.sync()
+    run.counters()
+
+    run.note("a held base taken again")
+    run.set_base(kept[2])
+    again = run.tb(3, 5, 1, 40)
+    assert run.commit([again.grant(1, 0)])
+    run.send(1, again.block(0, 0))
+    run.quiet()
+
+    run.note("fifth base after a release")
+    run.send(2, tbs[1].block(1, 0))
+    run.quiet()
+    run.set_base(0x08_0000_0000)
+    assert run.commit([run.fresh(extra)])
+    run.send(3, extra.block(0, 0))
+    for number in (0, 2, 3):
+        run.send(number, tbs[number].block(1, 0))
+    finish(run)
+    return run
+
+
 RUNS = {
     "workload": workload,
     "latency": latency,
@@ -812,6 +970,8 @@ RUNS = {
     "loader": loader,
     "short": short,
     "descriptors": descriptors,
+    "bases": bases,
+    "refusal": refusal,
 }
 
 

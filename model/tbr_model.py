@@ -364,8 +364,9 @@ class Model:
         return other
 
     def base_taken(self, base, unsure=()):
-        """Whether a COMMIT with this BASE is taken, or None when that hangs on
-        contexts in unsure, or ACKed ones, releasing their bases first."""
+        """True when a COMMIT with this BASE is taken, False when it is refused and
+        None when that depends on whether ACKed contexts, or those in unsure, have
+        released their bases yet."""
         held, maybe = set(), set()
         for number, state in enumerate(self.contexts):
             if state.holding:
@@ -674,7 +675,7 @@ class Scenario:
 
     def commit(self, grants, reuse_open=False, wait_loader=True, count=None):
         self.write_grants(grants)
-        self.commit_only(grants, reuse_open, wait_loader, count)
+        return self.commit_only(grants, reuse_open, wait_loader, count)
 
     def commit_only(self, grants, reuse_open=False, wait_loader=True, count=None):
         contexts = {g.context for g in grants}
