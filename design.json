@@ -71,6 +71,7 @@
       "+test=descriptors",
       "+test=bases",
       "+test=refusal",
+      "+test=ingress",
       "+test=workload +fabric=aw_waits_for_w"
     ]
   },

@@ -12,7 +12,7 @@ from tbr_model import (  # noqa: E402
     CH_WREADY, ERR_BID, ERR_DECERR, ERR_SLVERR, GRANT_WINDOW, ID_VALUE, MODE_DELAY, MODE_OFF,
     MODE_ON, MODE_RANDOM, MODE_STRETCH, REG_BASE_HI, REG_BASE_LO, REG_COMMIT, REG_CTRL, REG_ID,
     REG_STATUS, SLVERR, STATUS_CORE_BUSY, STATUS_LOADER_BUSY, STATUS_PHASE_ERROR, Scenario,
-    cbg_of, self_test,
+    LONG, cbg_of, self_test,
 )
 
 COMMAND = "python3 model/gen_cases.py"
@@ -959,6 +959,40 @@ def refusal():
     return run
 
 
+# ingress
+
+def ingress():
+    run = Scenario("ingress", 1313, 60000)
+    start(run, 0x0A_0000_0000)
+    contexts = iter(range(1 << 16))
+
+    def fresh_tb(c, p):
+        context = next(contexts) % 256
+        return run.tb(context >> 4, context & 15, c, p, m=1, gap=0)
+
+    # Blocks a port streams back to back: one TB of many blocks, or one-block
+    # TBs, each of a context not in the tracker.
+    shapes = [("1056 B blocks, one TB", 12, 1053, 1), ("241 B blocks, one TB", 48, 238, 1)]
+    shapes += [(f"{p} B one-block TBs", 1, p, 48) for p in (1053, 240, 64, 8)]
+    for ports in (1, 2):
+        for text, c, p, count in shapes:
+            streams = [[fresh_tb(c, p) for _ in range(count)] for _ in range(ports)]
+            run.commit([run.fresh(tb) for stream in streams for tb in stream])
+            # Lookups wait while the loader runs
+            run.poll(REG_STATUS, 0, STATUS_LOADER_BUSY)
+            run.ingress_start(0)
+            for port, stream in enumerate(streams):
+                for tb in stream:
+                    for index in range(c):
+                        run.send(port, tb.block(index, 0))
+            run.emit("wait_ports", timeout=LONG)
+            run.ingress_stop(f"{text}, {ports} port{'s' if ports > 1 else ''}")
+            run.quiet()
+    run.ingress_figure()
+    finish(run)
+    return run
+
+
 RUNS = {
     "workload": workload,
     "latency": latency,
@@ -972,6 +1006,7 @@ RUNS = {
     "descriptors": descriptors,
     "bases": bases,
     "refusal": refusal,
+    "ingress": ingress,
 }
 
 

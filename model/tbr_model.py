@@ -550,6 +550,7 @@ RECORDS = {
     "window": (0x54, [("start", 0, 1)]),
     "latency": (0x55, [("report", 0, 1), ("limit", 8, 8)]),
     "wait_reset": (0x56, []),
+    "ingress": (0x57, [("text", 0, 240), ("action", 240, 2), ("port", 242, 2)]),
     "note": (0x5F, [("text", 0, 240)]),
     "end": (0x7F, []),
 }
@@ -611,11 +612,20 @@ class Scenario:
     def emit(self, record, **values):
         self.commands.append(pack(record, **values))
 
-    def note(self, text):
+    def note(self, text, record="note", **values):
         data = text.encode()
         if len(data) > 30:
             raise ScenarioError(f"note longer than 30 bytes: {text}")
-        self.emit("note", text=int.from_bytes(data.ljust(30, b"\0"), "big"))
+        self.emit(record, text=int.from_bytes(data.ljust(30, b"\0"), "big"), **values)
+
+    def ingress_start(self, port):
+        self.emit("ingress", action=0, port=port)
+
+    def ingress_stop(self, text):
+        self.note(text, "ingress", action=1)
+
+    def ingress_figure(self):
+        self.emit("ingress", action=2)
 
     # register port
 

@@ -45,6 +45,7 @@ module tbr_tb;
   localparam logic [7:0] R_WINDOW = 8'h54;
   localparam logic [7:0] R_LATENCY = 8'h55;
   localparam logic [7:0] R_WAIT_RESET = 8'h56;
+  localparam logic [7:0] R_INGRESS = 8'h57;
   localparam logic [7:0] R_NOTE = 8'h5F;
   localparam logic [7:0] R_END = 8'h7F;
 
@@ -476,6 +477,14 @@ module tbr_tb;
   bit  port_holding [4] = '{default: 1'b0};
   longint blocks_started = 0;
 
+  // Ingress rate on one port: beats taken over cycles with a beat offered
+  bit     ingress_active = 1'b0;
+  int     ingress_port = 0;
+  longint ingress_offered = 0;
+  longint ingress_taken = 0;
+  real    ingress_lowest = 0.0;
+  int     ingress_windows = 0;
+
   function automatic bit ports_idle();
     for (int p = 0; p < 4; p++)
       if (port_head[p] != port_tail[p] || port_holding[p]) return 1'b0;
@@ -528,6 +537,12 @@ module tbr_tb;
         s_tlast[p] = junk[8];
         s_tuser[p] = junk[26:9];
       end
+    end
+    if (ingress_active && p == ingress_port) begin
+      if (s_tvalid[p]) ingress_offered++;
+      if (s_tvalid[p] && s_tready[p]) ingress_taken++;
+      if (!s_tvalid[p] && port_head[p] != port_tail[p])
+        fail("ingress window", $sformatf("dec%0d_tvalid dropped with %0d blocks queued", p, port_tail[p] - port_head[p]));
     end
     if (s_tvalid[p] && s_tready[p]) begin
       id = port_queue[p][port_head[p] % QUEUE_MAX];
@@ -1327,6 +1342,7 @@ module tbr_tb;
     longint deadline;
     int     head_before;
     real    egress_rate;
+    real    ingress_rate;
     int c;
     int p;
     string text;
@@ -1479,6 +1495,35 @@ module tbr_tb;
               fail("feedback latency", $sformatf("%0d cycles from last beat to fb_valid, limit %0d", latency_max, record[15:8]));
           end
         end
+      end
+      R_INGRESS: begin
+        text = "";
+        for (int i = 29; i >= 0; i--) if (record[8 * i +: 8] != 8'd0) text = $sformatf("%s%c", text, record[8 * i +: 8]);
+        case (record[241:240])
+          2'd0: begin
+            if (gate_mode[CH_AWREADY] != MODE_ON || gate_mode[CH_WREADY] != MODE_ON || gate_mode[CH_BRESP] != MODE_ON)
+              fail("ingress window", "the fabric is not always ready, so the ring may fill");
+            ingress_active = 1'b1;
+            ingress_port = int'(record[243:242]);
+            ingress_offered = 0;
+            ingress_taken = 0;
+          end
+          2'd1: begin
+            ingress_active = 1'b0;
+            if (ingress_offered == 0) fail("ingress window", $sformatf("no beat offered on port %0d (%s)", ingress_port, text));
+            else begin
+              ingress_rate = real'(ingress_taken) / real'(ingress_offered);
+              if (ingress_windows == 0 || ingress_rate < ingress_lowest) ingress_lowest = ingress_rate;
+              ingress_windows++;
+              $display("NOTE [%s] ingress on port %0d, %s: %0d beats in %0d cycles offered, %0.3f a cycle", test_name,
+                       ingress_port, text, ingress_taken, ingress_offered, ingress_rate);
+            end
+          end
+          default: begin
+            if (ingress_windows == 0) fail("ingress rate", "no window was measured");
+            else $display("FIGURE ingress_beats_per_cycle %0.3f", ingress_lowest);
+          end
+        endcase
       end
       R_NOTE: begin
         text = "";
