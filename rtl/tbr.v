@@ -132,7 +132,9 @@ module tbr #(
   // Control from the register port
   wire        core_ready;
   wire        core_accept;
-  wire [39:0] core_base;
+  wire [135:0] core_bases;
+  wire [1:0]  core_slot;
+  wire [3:0]  base_held;
   wire        commit_valid;
   wire [7:0]  commit_count;
   wire        commit_taken;
@@ -150,6 +152,7 @@ module tbr #(
   wire [3:0]              lookup_done;
   wire [ENTRY_BITS-1:0]   lookup_entry;
   wire [55:0]             lookup_info;
+  wire [7:0]              lookup_slot;
 
   wire [3:0]              fold_valid;
   wire [3:0]              fold_ready;
@@ -192,7 +195,7 @@ module tbr #(
     .scan_en        (scan_en),
     .core_ready     (core_ready),
     .core_accept    (core_accept),
-    .core_base      (core_base),
+    .core_bases     (core_bases),
     .stream_tvalid  (dec0_tvalid),
     .stream_tready  (dec0_tready),
     .stream_tdata   (dec0_tdata),
@@ -204,6 +207,7 @@ module tbr #(
     .lookup_done    (lookup_done[0]),
     .lookup_entry   (lookup_entry),
     .lookup_info    (lookup_info),
+    .lookup_slot    (lookup_slot[1:0]),
     .fold_valid     (fold_valid[0]),
     .fold_ready     (fold_ready[0]),
     .fold_entry     (fold_entry[0*ENTRY_BITS +: ENTRY_BITS]),
@@ -235,7 +239,7 @@ module tbr #(
     .scan_en        (scan_en),
     .core_ready     (core_ready),
     .core_accept    (core_accept),
-    .core_base      (core_base),
+    .core_bases     (core_bases),
     .stream_tvalid  (dec1_tvalid),
     .stream_tready  (dec1_tready),
     .stream_tdata   (dec1_tdata),
@@ -247,6 +251,7 @@ module tbr #(
     .lookup_done    (lookup_done[1]),
     .lookup_entry   (lookup_entry),
     .lookup_info    (lookup_info),
+    .lookup_slot    (lookup_slot[3:2]),
     .fold_valid     (fold_valid[1]),
     .fold_ready     (fold_ready[1]),
     .fold_entry     (fold_entry[1*ENTRY_BITS +: ENTRY_BITS]),
@@ -278,7 +283,7 @@ module tbr #(
     .scan_en        (scan_en),
     .core_ready     (core_ready),
     .core_accept    (core_accept),
-    .core_base      (core_base),
+    .core_bases     (core_bases),
     .stream_tvalid  (dec2_tvalid),
     .stream_tready  (dec2_tready),
     .stream_tdata   (dec2_tdata),
@@ -290,6 +295,7 @@ module tbr #(
     .lookup_done    (lookup_done[2]),
     .lookup_entry   (lookup_entry),
     .lookup_info    (lookup_info),
+    .lookup_slot    (lookup_slot[5:4]),
     .fold_valid     (fold_valid[2]),
     .fold_ready     (fold_ready[2]),
     .fold_entry     (fold_entry[2*ENTRY_BITS +: ENTRY_BITS]),
@@ -321,7 +327,7 @@ module tbr #(
     .scan_en        (scan_en),
     .core_ready     (core_ready),
     .core_accept    (core_accept),
-    .core_base      (core_base),
+    .core_bases     (core_bases),
     .stream_tvalid  (dec3_tvalid),
     .stream_tready  (dec3_tready),
     .stream_tdata   (dec3_tdata),
@@ -333,6 +339,7 @@ module tbr #(
     .lookup_done    (lookup_done[3]),
     .lookup_entry   (lookup_entry),
     .lookup_info    (lookup_info),
+    .lookup_slot    (lookup_slot[7:6]),
     .fold_valid     (fold_valid[3]),
     .fold_ready     (fold_ready[3]),
     .fold_entry     (fold_entry[3*ENTRY_BITS +: ENTRY_BITS]),
@@ -605,6 +612,9 @@ module tbr #(
   wire       pending_query_bit;
   wire       error_clear_valid;
   wire [7:0] error_clear_context;
+  wire       base_hold_valid;
+  wire       base_hold_new;
+  wire [7:0] base_hold_context;
 
   tbr_grant_table u_grants (
     .clk                   (clk),
@@ -627,6 +637,9 @@ module tbr #(
     .pending_query_bit     (pending_query_bit),
     .error_clear_valid     (error_clear_valid),
     .error_clear_context   (error_clear_context),
+    .base_hold_valid       (base_hold_valid),
+    .base_hold_new         (base_hold_new),
+    .base_hold_context     (base_hold_context),
     .store_request         (loader_request),
     .store_write           (loader_write),
     .store_address         (loader_address),
@@ -713,12 +726,19 @@ module tbr #(
     .error_clear_context   (error_clear_context),
     .pending_query_context (pending_query_context),
     .pending_query_bit     (pending_query_bit),
+    .base_hold_valid       (base_hold_valid),
+    .base_hold_new         (base_hold_new),
+    .base_hold_context     (base_hold_context),
+    .core_bases            (core_bases),
+    .core_slot             (core_slot),
+    .base_held             (base_held),
+    .lookup_context        (lookup_context),
+    .lookup_slot           (lookup_slot),
     .store_request         (report_request),
     .store_address         (report_address),
     .store_grant           (report_grant),
     .store_read_valid      (report_read_valid),
     .store_read_data       (store_read_data),
-    .core_base             (core_base),
     .desc_valid            (desc_valid),
     .desc_ready            (desc_ready),
     .desc_ue               (desc_ue),
@@ -756,7 +776,9 @@ module tbr #(
     .loader_busy       (loader_busy),
     .active_bank       (active_bank),
     .core_accept       (core_accept),
-    .core_base         (core_base),
+    .core_bases        (core_bases),
+    .core_slot         (core_slot),
+    .base_held         (base_held),
     .commit_valid      (commit_valid),
     .commit_count      (commit_count),
     .commit_taken      (commit_taken),

@@ -27,6 +27,10 @@ module tbr_grant_loader (
   output reg         error_clear_valid,
   output reg [7:0]   error_clear_context,
 
+  output reg         base_hold_valid,
+  output reg         base_hold_new,
+  output reg [7:0]   base_hold_context,
+
   output reg         store_request,
   output reg         store_write,
   output reg [7:0]   store_address,
@@ -340,12 +344,14 @@ module tbr_grant_loader (
       store_request <= 1'b0;
       data_ready <= 1'b0;
       error_clear_valid <= 1'b0;
+      base_hold_valid <= 1'b0;
       issue_slot <= 2'd0;
       back_slot <= 2'd0;
       issued <= 8'd0;
       applied <= 8'd0;
     end else begin
       error_clear_valid <= 1'b0;
+      base_hold_valid <= 1'b0;
 
       if (start) begin
         busy <= (start_count != 8'd0);
@@ -377,6 +383,7 @@ module tbr_grant_loader (
             store_write <= 1'b1;
             back_state <= BACK_WRITE;
             error_clear_valid <= new_tb;
+            base_hold_valid <= 1'b1;
           end
         end
         BACK_WRITE: begin
@@ -420,6 +427,8 @@ module tbr_grant_loader (
     if (merge) begin
       write_body <= merged[253:0];
       error_clear_context <= store_address;
+      base_hold_new <= new_tb;
+      base_hold_context <= store_address;
     end
   end
 

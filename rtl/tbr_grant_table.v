@@ -28,6 +28,9 @@ module tbr_grant_table (
 
   output             error_clear_valid,
   output [7:0]       error_clear_context,
+  output             base_hold_valid,
+  output             base_hold_new,
+  output [7:0]       base_hold_context,
 
   output             store_request,
   output             store_write,
@@ -117,6 +120,9 @@ module tbr_grant_table (
     .pending_query_bit     (pending_query_bit),
     .error_clear_valid     (error_clear_valid),
     .error_clear_context   (error_clear_context),
+    .base_hold_valid       (base_hold_valid),
+    .base_hold_new         (base_hold_new),
+    .base_hold_context     (base_hold_context),
     .store_request         (store_request),
     .store_write           (store_write),
     .store_address         (store_address),

@@ -13,7 +13,7 @@ module tbr_ingress #(
 
   input                   core_ready,
   input                   core_accept,
-  input  [39:0]           core_base,
+  input  [135:0]          core_bases,
 
   input                   stream_tvalid,
   output                  stream_tready,
@@ -27,6 +27,7 @@ module tbr_ingress #(
   input                   lookup_done,
   input  [ENTRY_BITS-1:0] lookup_entry,
   input  [55:0]           lookup_info,
+  input  [1:0]            lookup_slot,
 
   output                  fold_valid,
   input                   fold_ready,
@@ -182,6 +183,7 @@ module tbr_ingress #(
   reg [3:0]            groups_q;
   reg [7:0]            cbgti_q;
   reg [18:0]           offset_q;
+  reg [1:0]            slot_q;
   reg [1:0]            tx_q;
   reg                  granted_q;
   reg                  done_q;
@@ -351,10 +353,12 @@ module tbr_ingress #(
   end
 
   // PDU base plus byte offset, in halves over three cycles
+  wire [39:0] block_base = {core_bases[34*slot_q +: 34], 6'd0};
+
   always @(posedge clk) begin
     address_partial_q <= {1'b0, offset_q, 6'd0} + {7'd0, offset_product_q};
-    address_low_q <= {1'b0, core_base[19:0]} + {1'b0, address_partial_q[19:0]};
-    base_high_q <= core_base[39:20];
+    address_low_q <= {1'b0, block_base[19:0]} + {1'b0, address_partial_q[19:0]};
+    base_high_q <= block_base[39:20];
     partial_high_q <= address_partial_q[25:20];
     address_q <= {base_high_q + {14'd0, partial_high_q} + {19'd0, address_low_q[20]}, address_low_q[19:0]};
     if (setup_q)
@@ -486,6 +490,7 @@ module tbr_ingress #(
       groups_q <= lookup_info[23:20];
       cbgti_q <= lookup_info[31:24];
       offset_q <= lookup_info[50:32];
+      slot_q <= lookup_slot;
       tx_q <= lookup_info[53:52];
       granted_q <= lookup_info[54];
       done_q <= lookup_info[55];

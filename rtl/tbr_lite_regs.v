@@ -4,7 +4,7 @@
 // and acknowledge pair; the core takes a request only in the cycle after a
 // lite_clk edge, so each transfer is taken once, and the B response waits for
 // the core's answer. The core side also keeps the core copies of accept and
-// base, the counters, STATUS and the lite_phase checker.
+// of up to four PDU bases, the counters, STATUS and the lite_phase checker.
 module tbr_lite_regs (
   input              lite_clk,
   input              lite_reset_n,
@@ -35,7 +35,9 @@ module tbr_lite_regs (
   input              active_bank,
 
   output reg         core_accept,
-  output reg [39:0]  core_base,
+  output reg [135:0] core_bases,
+  output reg [1:0]   core_slot,
+  input  [3:0]       base_held,
   output reg         commit_valid,
   output reg [7:0]   commit_count,
   input              commit_taken,
@@ -297,21 +299,57 @@ module tbr_lite_regs (
   end
 
   // Core side: requests from the register port
+  reg        commit_check;
   reg        commit_waiting;
   reg        hold_accept;
   reg [39:6] hold_base;
 
   wire request_new = take && request_valid && !core_ack && !commit_waiting;
 
+  // Base slot of a commit: the kept base equal to BASE, or else one that no
+  // context holds. The current slot is never counted as free, because the
+  // held flags of the last grants applied reach here a few cycles late.
+  reg [3:0] base_match;
+  reg [3:0] base_free;
+  reg [1:0] base_pick;
+  reg       base_room;
+  integer   s;
+
+  always @(*) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      base_match[s] = core_bases[34*s +: 34] == hold_base;
+      base_free[s] = !base_held[s] && (core_slot != s[1:0]);
+    end
+    base_pick = core_slot;
+    base_room = 1'b0;
+    for (s = 3; s >= 0; s = s - 1) begin
+      if (base_free[s]) begin
+        base_pick = s[1:0];
+        base_room = 1'b1;
+      end
+    end
+    for (s = 3; s >= 0; s = s - 1) begin
+      if (base_match[s]) begin
+        base_pick = s[1:0];
+        base_room = 1'b1;
+      end
+    end
+    if (base_match[core_slot]) begin
+      base_pick = core_slot;
+    end
+  end
+
   always @(posedge clk) begin
     if (!reset_n) begin
       core_ack <= 1'b0;
       core_ack_error <= 1'b0;
+      commit_check <= 1'b0;
       commit_valid <= 1'b0;
       commit_waiting <= 1'b0;
       grant_write_valid <= 1'b0;
       core_accept <= 1'b0;
-      core_base <= 40'd0;
+      core_bases <= 136'd0;
+      core_slot <= 2'd0;
       phase_error <= 1'b0;
     end else begin
       grant_write_valid <= 1'b0;
@@ -325,7 +363,7 @@ module tbr_lite_regs (
           end
           KIND_COMMIT: begin
             if (core_ready) begin
-              commit_valid <= 1'b1;
+              commit_check <= 1'b1;
               commit_waiting <= 1'b1;
             end else begin
               core_ack <= 1'b1;
@@ -341,6 +379,18 @@ module tbr_lite_regs (
         core_ack <= 1'b0;
       end
 
+      // A commit that needs a fifth base is refused before the banks swap.
+      if (commit_check) begin
+        commit_check <= 1'b0;
+        if (base_room) begin
+          commit_valid <= 1'b1;
+        end else begin
+          commit_waiting <= 1'b0;
+          core_ack <= 1'b1;
+          core_ack_error <= 1'b1;
+        end
+      end
+
       if (commit_waiting && (commit_taken || commit_refused)) begin
         commit_valid <= 1'b0;
         commit_waiting <= 1'b0;
@@ -348,7 +398,8 @@ module tbr_lite_regs (
         core_ack_error <= commit_refused;
         if (commit_taken) begin
           core_accept <= hold_accept;
-          core_base <= {hold_base, 6'd0};
+          core_slot <= base_pick;
+          core_bases[34*base_pick +: 34] <= hold_base;
         end
       end
 

@@ -1,8 +1,9 @@
 // Feedback and descriptors. Feedback from the tracker goes through an
 // eight-deep queue to the registered fb_* port. Descriptor-pending and error
-// bits are kept per context; a round-robin scan over sixteen groups of
-// sixteen contexts picks a pending context, reads its C, P and offset from
-// the context store, clears its bits and forms the descriptor in three stages.
+// bits are kept per context, with the PDU base that each context holds; a
+// round-robin scan over sixteen groups of sixteen contexts picks a pending
+// context, reads its C, P and offset from the context store, clears its bits
+// and forms the descriptor in three stages.
 module tbr_report (
   input              clk,
   input              reset_n,
@@ -32,13 +33,20 @@ module tbr_report (
   input  [7:0]       pending_query_context,
   output reg         pending_query_bit,
 
+  input              base_hold_valid,
+  input              base_hold_new,
+  input  [7:0]       base_hold_context,
+  input  [135:0]     core_bases,
+  input  [1:0]       core_slot,
+  output reg [3:0]   base_held,
+  input  [31:0]      lookup_context,
+  output reg [7:0]   lookup_slot,
+
   output reg         store_request,
   output reg [7:0]   store_address,
   input              store_grant,
   input              store_read_valid,
   input  [255:0]     store_read_data,
-
-  input  [39:0]      core_base,
 
   output reg         desc_valid,
   input              desc_ready,
@@ -134,6 +142,59 @@ module tbr_report (
     end
   end
 
+  // PDU bases held by contexts. A grant that starts a TB, or reaches a context
+  // that holds no base, gives the context its commit's base slot, and the
+  // descriptor's fields release it.
+  reg [1:0]   slot_of [0:255];
+  reg [255:0] held;
+  reg [255:0] held_in_slot [0:3];
+  integer s;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      held <= 256'd0;
+    end else begin
+      for (n = 0; n < 256; n = n + 1) begin
+        if (base_hold_valid && base_hold_context == n[7:0]) begin
+          held[n] <= 1'b1;
+        end else if (fields_taken && desc_context == n[7:0]) begin
+          held[n] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      for (n = 0; n < 256; n = n + 1) begin
+        slot_of[n] <= 2'd0;
+      end
+    end else if (base_hold_valid && (base_hold_new || !held[base_hold_context])) begin
+      slot_of[base_hold_context] <= core_slot;
+    end
+  end
+
+  always @(*) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      for (n = 0; n < 256; n = n + 1) begin
+        held_in_slot[s][n] = held[n] && (slot_of[n] == s[1:0]);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      base_held[s] <= |held_in_slot[s];
+    end
+  end
+
+  // Base slot of each port's lookup, read in the tracker's answer cycle
+  always @(posedge clk) begin
+    for (s = 0; s < 4; s = s + 1) begin
+      lookup_slot[2*s +: 2] <= slot_of[lookup_context[8*s +: 8]];
+    end
+  end
+
   // A pending bit in flight from the tracker counts as set.
   always @(posedge clk) begin
     pending_query_bit <= pending[pending_query_context] ||
@@ -176,6 +237,7 @@ module tbr_report (
   reg [7:0]  blocks;
   reg [10:0] payload;
   reg        crc16_single;
+  reg [33:0] desc_base;
   reg [33:0] address_units;
   reg        error_flag;
   reg [10:0] product0;
@@ -243,13 +305,18 @@ module tbr_report (
     end
   end
 
+  // The context stays as picked until its fields are read, since a context
+  // of the same group with a lower number can become pending meanwhile.
   always @(posedge clk) begin
-    store_address <= {desc_context[7:4], member_pick};
+    if (desc_state == DESC_PICK) begin
+      store_address <= {desc_context[7:4], member_pick};
+    end
+    desc_base <= core_bases[34*slot_of[desc_context] +: 34];
     if (fields_taken) begin
       blocks <= store_read_data[207:200];
       payload <= store_read_data[218:208];
       crc16_single <= store_read_data[219] && (store_read_data[207:200] == 8'd1);
-      address_units <= core_base[39:6] + {15'd0, store_read_data[250:232]};
+      address_units <= desc_base + {15'd0, store_read_data[250:232]};
       error_flag <= error_bits[desc_context];
     end
     if (desc_state == DESC_SUM) begin
