@@ -237,7 +237,7 @@ route_settings := $(library_settings) SDC_FUNC SETUP_MARGIN_PS SLEW_MARGIN_PCT H
 detail_settings := $(library_settings) SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     DETAIL_ROUTE_ITERATIONS
 eco_settings := $(route_settings) DETAIL_ROUTE_ITERATIONS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS PORT_BUFFER \
-    HOLD_CELL_DELAYS_PS TIE_LOW TIE_HIGH SLEW_LIMIT_PS SLEW_BUFFER ECO_WIRE_RC_SCALE
+    HOLD_CELL_DELAYS_PS TIE_LOW TIE_HIGH SLEW_LIMIT_PS SLEW_BUFFER ECO_WIRE_RC_SCALE LIBS_TT
 final_settings := $(library_settings) SDC_FUNC FILL_CELLS
 gds_settings := DESIGN TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS GDS_EMPTY
 export $(sort $(route_settings) $(detail_settings) $(eco_settings) $(final_settings) $(gds_settings))
@@ -373,10 +373,18 @@ export CLOCK_SPEF CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS
 .PHONY: clock-report
 clock-report:
 	@mkdir -p $(CLOCK_REPORT_DIR)
-	@status=0; for corner in ss ff; do \
-	    CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_OUT=$(CLOCK_REPORT_DIR)/clock_$$corner.rpt \
-	    $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_$$corner.log 2>&1 || status=1; \
-	    cat $(CLOCK_REPORT_DIR)/clock_$$corner.rpt; done; exit $$status
+	@missed=0; broken=0; for corner in ss ff; do \
+	    rm -f $(CLOCK_REPORT_DIR)/clock_$$corner.rpt; \
+	    if CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_OUT=$(CLOCK_REPORT_DIR)/clock_$$corner.rpt \
+	            $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_$$corner.log 2>&1; then :; \
+	    elif grep -q "^clock_report: limits missed at $$corner" $(CLOCK_REPORT_DIR)/clock_$$corner.log; then \
+	        missed=1; \
+	    else \
+	        broken=1; echo "ERROR clock report at $$corner did not complete, see $(CLOCK_REPORT_DIR)/clock_$$corner.log"; \
+	    fi; \
+	    cat $(CLOCK_REPORT_DIR)/clock_$$corner.rpt 2>/dev/null; done; \
+	if [ $$broken = 1 ]; then exit 2; fi; \
+	if [ $$missed = 1 ]; then echo "MISS: clock-report limits missed"; exit 1; fi
 
 # A limit far below any tree must fail the clock report.
 .PHONY: clock-report-fault
@@ -386,19 +394,29 @@ clock-report-fault:
 	        > build/reports/fault/log.txt 2>&1; then \
 	    echo "clock_report passed a skew limit of 10 ps"; exit 1; fi
 	@grep -q "^FAIL core_clk .* skew" build/reports/fault/clock_ss.rpt || { echo "no skew failure"; exit 1; }
+	@grep -q "^MISS: clock-report" build/reports/fault/log.txt || { echo "no MISS line"; exit 1; }
 	@echo "clock_report failed on a skew limit of 10 ps, as it should"
+	@if $(MAKE) --no-print-directory clock-report CLOCK_DB=build/reports/fault/missing.odb \
+	        CLOCK_REPORT_DIR=build/reports/fault > build/reports/fault/missing.txt 2>&1; then \
+	    echo "clock_report passed without a database"; exit 1; fi
+	@! grep -q "^MISS: " build/reports/fault/missing.txt || { echo "a missing database read as a miss"; exit 1; }
+	@grep -q "^ERROR clock report" build/reports/fault/missing.txt || { echo "no ERROR line"; exit 1; }
+	@echo "clock_report failed without a database as an error, not a miss, as it should"
 
 include $(wildcard mk/*.mk)
 
 # Sign-off: the layout from a clean build, the signoff command, then the
-# project's own checks and their fault cases. A check listed in
-# signoff/pending may fail; any other failure fails the target.
+# project's own checks and their fault cases. Both always run, and the target
+# fails when either fails. A check listed in signoff/pending is open when it
+# ran to its end and printed its MISS line; a crash or a missing input fails.
 SIGNOFF_STEPS := scan-shift scan-shift-fault xcheck xcheck-fault xcheck-netlist xcheck-netlist-fault \
     check-gds check-gds-fault check-ir check-ir-fault check-slvt check-slvt-fault clock-report clock-report-fault
 .PHONY: signoff signoff-run signoff-checks
 signoff: $(GDS) $(FINAL_FILES)
-	-$(MAKE) signoff-run
-	$(MAKE) signoff-checks
+	@status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
 
 signoff-run:
 	signoff run signoff/tbr.toml -j $(THREADS) --out build/signoff/tbr
@@ -409,7 +427,8 @@ signoff-checks:
 	for step in $(SIGNOFF_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1; then \
 	        result=PASS; \
-	    elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then \
+	    elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null && \
+	            grep -q "^MISS: $$step" build/signoff/$$step.log; then \
 	        result="OPEN"; \
 	    else \
 	        result=FAIL; \

@@ -76,7 +76,7 @@ Port                 Dir   Width Meaning
 ``desc_ready``       in    1
 ``desc_ue``          out   4
 ``desc_harq``        out   4
-``desc_address``     out   40    PDU address, base + offset x 64
+``desc_address``     out   40    PDU address, the TB's base + offset x 64
 ``desc_bytes``       out   18    PDU length, ``C P - 3`` (``P - 2`` for CRC16)
 ``desc_error``       out   1     a write of this PDU had an error response
 ``fb_valid``         out   1
@@ -169,9 +169,21 @@ zero and return SLVERR, and writes to them are ignored with SLVERR. A COMMIT
 count above 128 is taken as 128.
 
 CTRL, BASE_LO and BASE_HI are register-port values, cleared by ``lite_rst_n``.
-The core uses its own copies of ``accept`` and the base, taken at each accepted
-commit and cleared only by ``rst_n``. A PDU address is formed when its block
-folds, from the core's base at that time.
+The core uses its own copy of ``accept``, taken at each accepted commit, and
+keeps up to four PDU bases. Each accepted COMMIT takes BASE as its base: the
+kept base equal to BASE, or else a kept base that no context holds, which
+BASE replaces. A grant that starts a TB, or that reaches a context holding no
+base, gives the context its commit's base, and the context holds it until the
+report unit has taken the TB's descriptor fields. Every block of the TB is
+written at that base + offset x 64 + ``i P``, and the descriptor reports that
+base + offset x 64, so a PDU lies whole at the address that its descriptor
+reports whatever BASE software writes later. The core's copies are cleared
+only by ``rst_n``, after which the four kept bases are 0.
+
+For example, with BASE = 0x01_0000_0000 a new TB of ue 2 harq 1 at offset
+0x11 is written at 0x01_0000_0440. A later COMMIT with BASE = 0x03_4000_0000
+leaves that TB, its retransmissions and its descriptor at 0x01_0000_0440,
+while TBs started by that COMMIT use 0x03_4000_0000.
 
 Writes to the grant window and to COMMIT reach the core. While the core is in
 reset or in its context walk they are ignored and return SLVERR. A COMMIT is
@@ -202,6 +214,9 @@ A commit for a context open in the tracker   The loader writes the entry back an
 A commit for a context whose descriptor is   The loader waits until the report unit has taken
 pending                                      the descriptor's fields.
 A COMMIT while the loader runs               SLVERR, and the banks do not swap.
+A COMMIT whose BASE equals none of the four  SLVERR, and nothing changes. The COMMIT is
+kept bases while contexts hold all four      accepted once the last context holding one of
+                                             them has had its descriptor fields taken.
 A grant window write and the active bank     The window always addresses the shadow bank. The
                                              active bank cannot be written.
 A read and a write on one bank in one cycle  The read goes first and the write waits in its

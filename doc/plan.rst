@@ -103,7 +103,16 @@ Before applying a grant the loader looks its context up in the tracker. An
 entry with no block in flight and no write outstanding is written back and
 freed first. The loader waits for an entry that has either. It also waits
 while the context's descriptor-pending bit is set, so an acknowledged PDU is
-reported before its context is reused. While the loader runs, every lookup
+reported before its context is reused.
+
+PDU bases. The core keeps four PDU bases. An accepted commit uses the kept
+base equal to BASE, or else overwrites one that no context holds. A commit
+that would need a fifth base is refused with SLVERR before the banks swap. A
+grant that starts a TB, or that reaches a context holding no base, gives the
+context the commit's base, which the context holds until the report unit
+takes its descriptor's fields. Its blocks and its descriptor all use it, so a
+PDU is never split across two bases. Four suit software that moves its buffer
+while TBs of an older buffer are still open. While the loader runs, every lookup
 waits, hits included, so no block of a new transmission can reach its context
 before the grant does. A commit while the loader runs is refused with SLVERR
 and the banks stay as they are.
@@ -184,7 +193,8 @@ flops) and frees itself. The write-back makes a late copy of a block of that
 transmission a rejected block, where a refill from an older context would
 count it again and give a second feedback. The report unit issues
 descriptors for pending contexts whenever ``desc_ready`` allows,
-reading C, P and the PDU offset from the context store. No entry waits on
+reading C, P and the PDU offset from the context store and the base from the
+context's base slot. No entry waits on
 ``desc_ready``. Feedback goes through an eight-deep queue, and folds wait while
 it is nearly full.
 
@@ -213,8 +223,8 @@ The egress takes the blocks of the four ports in round-robin order, skips
 failed, rejected and duplicate ones, and reads the rest from the rings one word
 a cycle. A last word that holds only CRC bytes is never read. The aligner
 drops the CRC bytes and shifts each block to its byte address, PDU address +
-``i P``, where the PDU address is the base plus the grant's offset in 64-byte
-units. Block ``i`` writes ``P`` bytes, except the last block of a TB, which
+``i P``, where the PDU address is the TB's base plus the grant's offset in
+64-byte units. Block ``i`` writes ``P`` bytes, except the last block of a TB, which
 writes ``P - 3`` (``P - 3`` or ``P - 2`` when ``C`` = 1). Bursts have at most
 16 beats and never cross a 4 KiB boundary. Up to 16 bursts are outstanding on
 AXI ID 0, so responses return in order. When the last response of a block
@@ -427,11 +437,20 @@ Context store arbiter, in priority order: reset walk, tracker write-back and
 fill, grant loader, report unit. Each requester holds its request until granted.
 The read data is valid two cycles after the grant.
 
-Control from the register port: ``core_accept``, ``core_base[39:0]`` (copies
-taken at each commit), ``commit_valid``, ``commit_count[7:0]``,
+Control from the register port: ``core_accept`` (copy taken at each commit),
+``core_bases[135:0]`` (four kept bases, bits 39:6 each) and ``core_slot[1:0]``
+(the last commit's base slot), ``commit_valid``, ``commit_count[7:0]``,
 ``commit_taken`` / ``commit_refused``, grant writes (``grant_write_valid``,
 ``grant_write_index[6:0]``, ``grant_write_data[63:0]``,
-``grant_write_mask[63:0]``), and event pulses for the counters.
+``grant_write_mask[63:0]``), and event pulses for the counters. The report
+unit returns ``base_held[3:0]``, a bit for each kept base that some context
+holds.
+
+Base slots: the loader sends ``base_hold_valid``, ``base_hold_new`` and
+``base_hold_context`` for every grant it applies, and the report unit keeps a
+held bit and a two-bit base slot for each context. It answers each port's
+``lookup_context`` with ``lookup_slot`` a cycle later, and the port keeps the
+slot of its block from its ``lookup_done`` cycle.
 
 ``core_ready`` is low from reset until the context walk ends. While it is low
 every ``tready`` and every valid output is low.

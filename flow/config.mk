@@ -30,6 +30,8 @@ stdcell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_$(2)_nldm_211120.lib.gz \
 # LVT maps the logic, SLVT serves repair, RVT holds the lite clock gate and the port driver.
 LIBS_SS := $(call stdcell_libs,L,SS) $(call stdcell_libs,SL,SS) $(call stdcell_libs,R,SS)
 LIBS_FF := $(call stdcell_libs,L,FF) $(call stdcell_libs,SL,FF) $(call stdcell_libs,R,FF)
+# TT serves the threshold stage's hold guard.
+LIBS_TT := $(call stdcell_libs,L,TT) $(call stdcell_libs,SL,TT) $(call stdcell_libs,R,TT)
 # Setup is repaired at SS up to placement; FF joins with hold repair after the clock tree.
 CORNERS := ss
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx*

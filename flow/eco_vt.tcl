@@ -4,7 +4,7 @@ suppress_message STA 1111
 suppress_message STA 1140
 
 read_db $::env(INPUT_DB)
-set ::env(CORNERS) {ss ff}
+set ::env(CORNERS) {ss tt ff}
 source flow/setup.tcl
 set ::clock_tree_built 1
 source_platform $::env(PLATFORM_DIR)/setRC.tcl
@@ -21,10 +21,23 @@ read_spef $out/routed.spef
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 read_spef $out/routed.spef
-# The lite clock's paths are left out, since with both corners loaded its
+# The lite clock's paths are left out, since with several corners loaded its
 # latency mixes them (run eco-3) and they keep over 180 ps of setup slack.
 set_false_path -from [get_clocks lite_clk]
 set_false_path -to [get_clocks lite_clk]
+
+# Cells that the hold guard below cannot see
+# The guard reads the functional mode at SS, TT and FF. Cells on a lite clock
+# path or on a scan shift path (into a scan input) keep their masters, since
+# a faster cell there could break a hold path that only sign-off reads.
+set unseen {}
+foreach cell [concat \
+        [all_fanin -to [all_registers -clock lite_clk -data_pins] -flat -only_cells] \
+        [all_fanout -from [all_registers -clock lite_clk -output_pins] -flat -only_cells] \
+        [all_fanin -to [get_pins */SI] -flat -only_cells]] {
+    dict set unseen [get_full_name $cell] 1
+}
+puts "eco vt: [dict size $unseen] cells on lite clock or scan shift paths keep their masters"
 
 proc report_slack {file label} {
     set report [open $file a]
@@ -75,8 +88,11 @@ set hold_before [hold_ends]
 # ECO nets across the context store came out of routing at up to four times
 # their estimate, turning +10.3 ps into -142.6 ps at SS (run signoff-14). We
 # give each LVT cell on a path short of the setup margin its SLVT twin, which
-# has the same footprint and pins, so no routing follows. Hold cells keep
-# their masters, since a faster hold cell undoes its hold repair.
+# has the same footprint and pins, so no routing follows. Hold cells (HB*)
+# keep their masters, since a faster hold cell undoes its hold repair.
+proc swappable {name base} {
+    return [expr {![regexp {^(ICG|HB)} $base] && ![dict exists $::unseen $name]}]
+}
 set swapped {}
 set report [open $out/swaps.rpt w]
 for {set pass 1} {$pass <= 20} {incr pass} {
@@ -90,7 +106,7 @@ for {set pass 1} {$pass <= 20} {incr pass} {
         foreach name $names {
             set cell [get_cells $name]
             set master [get_name [get_lib_cells -of_objects $cell]]
-            if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [regexp {^ICG} $base]} {
+            if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || ![swappable $name $base]} {
                 continue
             }
             set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
@@ -141,7 +157,7 @@ foreach name $slow_pins {
     set cell [get_cells -of_objects $driver]
     set cell_name [get_full_name $cell]
     set master [get_name [get_lib_cells -of_objects $cell]]
-    if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [regexp {^ICG} $base]} {
+    if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || ![swappable $cell_name $base]} {
         continue
     }
     set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]

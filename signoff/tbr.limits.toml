@@ -118,6 +118,12 @@ load_ff = 5
 figure = "bench_egress_bytes_per_cycle"
 min = 16.0
 
+# Ingress: one beat per port per cycle in bursts, measured on blocks that a
+# port is offered back to back while its ring has room.
+[[goal]]
+figure = "bench_ingress_beats_per_cycle"
+min = 1.0
+
 # Last beat to feedback without contention.
 [[goal]]
 figure = "bench_feedback_latency_cycles"
