@@ -170,15 +170,16 @@ count above 128 is taken as 128.
 
 CTRL, BASE_LO and BASE_HI are register-port values, cleared by ``lite_rst_n``.
 The core uses its own copy of ``accept``, taken at each accepted commit, and
-keeps up to four PDU bases. Each accepted COMMIT takes BASE as its base: the
-kept base equal to BASE, or else a kept base that no context holds, which
+keeps two PDU bases. Each accepted COMMIT takes BASE as its base: the kept
+base equal to BASE, or else the other kept base if no context holds it, which
 BASE replaces. A grant that starts a TB, or that reaches a context holding no
 base, gives the context its commit's base, and the context holds it until the
-report unit has taken the TB's descriptor fields. Every block of the TB is
-written at that base + offset x 64 + ``i P``, and the descriptor reports that
-base + offset x 64, so a PDU lies whole at the address that its descriptor
-reports whatever BASE software writes later. The core's copies are cleared
-only by ``rst_n``, after which the four kept bases are 0.
+report unit has taken the TB's descriptor fields or a grant starts a new TB in
+the context. Every block of the TB is written at that base + offset x 64 +
+``i P``, and the descriptor reports that base + offset x 64, so a PDU lies
+whole at the address that its descriptor reports whatever BASE software
+writes later. The core's copies are cleared only by ``rst_n``, after which
+both kept bases are 0 and no context holds one.
 
 For example, with BASE = 0x01_0000_0000 a new TB of ue 2 harq 1 at offset
 0x11 is written at 0x01_0000_0440. A later COMMIT with BASE = 0x03_4000_0000
@@ -214,9 +215,13 @@ A commit for a context open in the tracker   The loader writes the entry back an
 A commit for a context whose descriptor is   The loader waits until the report unit has taken
 pending                                      the descriptor's fields.
 A COMMIT while the loader runs               SLVERR, and the banks do not swap.
-A COMMIT whose BASE equals none of the four  SLVERR, and nothing changes. The COMMIT is
-kept bases while contexts hold all four      accepted once the last context holding one of
-                                             them has had its descriptor fields taken.
+A COMMIT whose BASE equals neither kept      SLVERR, and nothing changes. The COMMIT is
+base while contexts hold both                accepted once no context holds the base that
+                                             the last accepted COMMIT did not use. A TB
+                                             that will never complete keeps holding its
+                                             base until a grant starts a new TB in its
+                                             context, which software can commit under the
+                                             current BASE to free the old one.
 A grant window write and the active bank     The window always addresses the shadow bank. The
                                              active bank cannot be written.
 A read and a write on one bank in one cycle  The read goes first and the write waits in its

@@ -105,14 +105,19 @@ freed first. The loader waits for an entry that has either. It also waits
 while the context's descriptor-pending bit is set, so an acknowledged PDU is
 reported before its context is reused.
 
-PDU bases. The core keeps four PDU bases. An accepted commit uses the kept
-base equal to BASE, or else overwrites one that no context holds. A commit
-that would need a fifth base is refused with SLVERR before the banks swap. A
-grant that starts a TB, or that reaches a context holding no base, gives the
-context the commit's base, which the context holds until the report unit
-takes its descriptor's fields. Its blocks and its descriptor all use it, so a
-PDU is never split across two bases. Four suit software that moves its buffer
-while TBs of an older buffer are still open. While the loader runs, every lookup
+PDU bases. The core keeps two PDU bases, and a context holds one from the
+grant that starts its TB until the report unit takes its descriptor's fields
+or a grant starts a new TB in it. An accepted commit uses the kept base equal
+to BASE, or else overwrites the other one if no context holds it. A commit
+that would need a third base is refused with SLVERR before the banks swap. A
+grant that starts a TB, or that reaches a context holding no base, stores the
+commit's base slot in the context (bit 254). The port reads the slot with the
+context's other fields at lookup and the report unit with C, P and the
+offset, so a TB's blocks and its descriptor all use one base. The register
+port counts the contexts holding each base: the loader counts up for each
+grant that takes a base and down for a new TB over a held one, and the report
+unit counts down after it has read a descriptor's base. Two bases let
+software move its buffer once while TBs of the older buffer are still open. While the loader runs, every lookup
 waits, hits included, so no block of a new transmission can reach its context
 before the grant does. A commit while the loader runs is refused with SLVERR
 and the banks stay as they are.
@@ -347,7 +352,8 @@ Bits      Field        Meaning
 250:232   offset       PDU offset in 64-byte units
 251       ndi          new-data flag of the last grant
 253:252   tx           transmission number of the last grant
-254       granted      a grant has been applied since reset
+254       base         PDU base slot held by the TB; the context has been
+                       granted since reset exactly when ``c`` is not 0
 255       done         feedback for this transmission has been given
 ========= ============ =====================================================
 
@@ -386,7 +392,7 @@ Lookup, port ``p`` to tracker (``lookup_*``): ``lookup_valid[p]``,
 ``lookup_context[p][7:0]``. The tracker answers in a later cycle with
 ``lookup_done[p]``, ``lookup_entry[$clog2(ENTRIES)-1:0]`` and the context's
 fields ``lookup_info[55:0]``, which is bits 255:200 of the context (done,
-granted, tx, ndi, offset, cbgti, m, kind, p and c). ``lookup_info`` is shared
+base, tx, ndi, offset, cbgti, m, kind, p and c). ``lookup_info`` is shared
 by the four ports, and each reads it in its own ``lookup_done`` cycle. The
 entry's in-flight count rises in that cycle. A port holds ``lookup_valid``
 until ``lookup_done``.
@@ -438,19 +444,14 @@ fill, grant loader, report unit. Each requester holds its request until granted.
 The read data is valid two cycles after the grant.
 
 Control from the register port: ``core_accept`` (copy taken at each commit),
-``core_bases[135:0]`` (four kept bases, bits 39:6 each) and ``core_slot[1:0]``
-(the last commit's base slot), ``commit_valid``, ``commit_count[7:0]``,
+``core_bases[67:0]`` (two kept bases, bits 39:6 each) and ``core_slot`` (the
+last commit's base), ``commit_valid``, ``commit_count[7:0]``,
 ``commit_taken`` / ``commit_refused``, grant writes (``grant_write_valid``,
 ``grant_write_index[6:0]``, ``grant_write_data[63:0]``,
-``grant_write_mask[63:0]``), and event pulses for the counters. The report
-unit returns ``base_held[3:0]``, a bit for each kept base that some context
-holds.
-
-Base slots: the loader sends ``base_hold_valid``, ``base_hold_new`` and
-``base_hold_context`` for every grant it applies, and the report unit keeps a
-held bit and a two-bit base slot for each context. It answers each port's
-``lookup_context`` with ``lookup_slot`` a cycle later, and the port keeps the
-slot of its block from its ``lookup_done`` cycle.
+``grant_write_mask[63:0]``), and event pulses for the counters. The loader
+returns ``base_hold_valid`` and ``base_drop_valid`` with ``base_drop_slot``,
+and the report unit ``base_release_valid`` with ``base_release_slot``, for
+the register port's counts of contexts holding each base.
 
 ``core_ready`` is low from reset until the context walk ends. While it is low
 every ``tready`` and every valid output is low.

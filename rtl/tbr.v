@@ -132,9 +132,8 @@ module tbr #(
   // Control from the register port
   wire        core_ready;
   wire        core_accept;
-  wire [135:0] core_bases;
-  wire [1:0]  core_slot;
-  wire [3:0]  base_held;
+  wire [67:0] core_bases;
+  wire        core_slot;
   wire        commit_valid;
   wire [7:0]  commit_count;
   wire        commit_taken;
@@ -152,7 +151,6 @@ module tbr #(
   wire [3:0]              lookup_done;
   wire [ENTRY_BITS-1:0]   lookup_entry;
   wire [55:0]             lookup_info;
-  wire [7:0]              lookup_slot;
 
   wire [3:0]              fold_valid;
   wire [3:0]              fold_ready;
@@ -207,7 +205,6 @@ module tbr #(
     .lookup_done    (lookup_done[0]),
     .lookup_entry   (lookup_entry),
     .lookup_info    (lookup_info),
-    .lookup_slot    (lookup_slot[1:0]),
     .fold_valid     (fold_valid[0]),
     .fold_ready     (fold_ready[0]),
     .fold_entry     (fold_entry[0*ENTRY_BITS +: ENTRY_BITS]),
@@ -251,7 +248,6 @@ module tbr #(
     .lookup_done    (lookup_done[1]),
     .lookup_entry   (lookup_entry),
     .lookup_info    (lookup_info),
-    .lookup_slot    (lookup_slot[3:2]),
     .fold_valid     (fold_valid[1]),
     .fold_ready     (fold_ready[1]),
     .fold_entry     (fold_entry[1*ENTRY_BITS +: ENTRY_BITS]),
@@ -295,7 +291,6 @@ module tbr #(
     .lookup_done    (lookup_done[2]),
     .lookup_entry   (lookup_entry),
     .lookup_info    (lookup_info),
-    .lookup_slot    (lookup_slot[5:4]),
     .fold_valid     (fold_valid[2]),
     .fold_ready     (fold_ready[2]),
     .fold_entry     (fold_entry[2*ENTRY_BITS +: ENTRY_BITS]),
@@ -339,7 +334,6 @@ module tbr #(
     .lookup_done    (lookup_done[3]),
     .lookup_entry   (lookup_entry),
     .lookup_info    (lookup_info),
-    .lookup_slot    (lookup_slot[7:6]),
     .fold_valid     (fold_valid[3]),
     .fold_ready     (fold_ready[3]),
     .fold_entry     (fold_entry[3*ENTRY_BITS +: ENTRY_BITS]),
@@ -613,8 +607,10 @@ module tbr #(
   wire       error_clear_valid;
   wire [7:0] error_clear_context;
   wire       base_hold_valid;
-  wire       base_hold_new;
-  wire [7:0] base_hold_context;
+  wire       base_drop_valid;
+  wire       base_drop_slot;
+  wire       base_release_valid;
+  wire       base_release_slot;
 
   tbr_grant_table u_grants (
     .clk                   (clk),
@@ -637,9 +633,10 @@ module tbr #(
     .pending_query_bit     (pending_query_bit),
     .error_clear_valid     (error_clear_valid),
     .error_clear_context   (error_clear_context),
+    .core_slot             (core_slot),
     .base_hold_valid       (base_hold_valid),
-    .base_hold_new         (base_hold_new),
-    .base_hold_context     (base_hold_context),
+    .base_drop_valid       (base_drop_valid),
+    .base_drop_slot        (base_drop_slot),
     .store_request         (loader_request),
     .store_write           (loader_write),
     .store_address         (loader_address),
@@ -726,19 +723,14 @@ module tbr #(
     .error_clear_context   (error_clear_context),
     .pending_query_context (pending_query_context),
     .pending_query_bit     (pending_query_bit),
-    .base_hold_valid       (base_hold_valid),
-    .base_hold_new         (base_hold_new),
-    .base_hold_context     (base_hold_context),
-    .core_bases            (core_bases),
-    .core_slot             (core_slot),
-    .base_held             (base_held),
-    .lookup_context        (lookup_context),
-    .lookup_slot           (lookup_slot),
     .store_request         (report_request),
     .store_address         (report_address),
     .store_grant           (report_grant),
     .store_read_valid      (report_read_valid),
     .store_read_data       (store_read_data),
+    .core_bases            (core_bases),
+    .base_release_valid    (base_release_valid),
+    .base_release_slot     (base_release_slot),
     .desc_valid            (desc_valid),
     .desc_ready            (desc_ready),
     .desc_ue               (desc_ue),
@@ -750,51 +742,55 @@ module tbr #(
 
   // Register port
   tbr_lite_regs u_regs (
-    .lite_clk          (lite_clk),
-    .lite_reset_n      (lite_reset_n),
-    .s_axil_awvalid    (s_axil_awvalid),
-    .s_axil_awready    (s_axil_awready),
-    .s_axil_awaddr     (s_axil_awaddr),
-    .s_axil_wvalid     (s_axil_wvalid),
-    .s_axil_wready     (s_axil_wready),
-    .s_axil_wdata      (s_axil_wdata),
-    .s_axil_wstrb      (s_axil_wstrb),
-    .s_axil_bvalid     (s_axil_bvalid),
-    .s_axil_bready     (s_axil_bready),
-    .s_axil_bresp      (s_axil_bresp),
-    .s_axil_arvalid    (s_axil_arvalid),
-    .s_axil_arready    (s_axil_arready),
-    .s_axil_araddr     (s_axil_araddr),
-    .s_axil_rvalid     (s_axil_rvalid),
-    .s_axil_rready     (s_axil_rready),
-    .s_axil_rdata      (s_axil_rdata),
-    .s_axil_rresp      (s_axil_rresp),
-    .clk               (clk),
-    .reset_n           (core_reset_n),
-    .lite_phase        (lite_phase),
-    .core_ready        (core_ready),
-    .loader_busy       (loader_busy),
-    .active_bank       (active_bank),
-    .core_accept       (core_accept),
-    .core_bases        (core_bases),
-    .core_slot         (core_slot),
-    .base_held         (base_held),
-    .commit_valid      (commit_valid),
-    .commit_count      (commit_count),
-    .commit_taken      (commit_taken),
-    .commit_refused    (commit_refused),
-    .grant_write_valid (grant_write_valid),
-    .grant_write_index (grant_write_index),
-    .grant_write_data  (grant_write_data),
-    .grant_write_mask  (grant_write_mask),
-    .event_block_in    (block_event),
-    .event_passed      (event_passed),
-    .event_failed      (event_failed),
-    .event_duplicate   (event_duplicate),
-    .event_rejected    (event_rejected),
-    .event_ack         (event_ack),
-    .event_nack        (event_nack),
-    .event_write_error (write_error_event)
+    .lite_clk           (lite_clk),
+    .lite_reset_n       (lite_reset_n),
+    .s_axil_awvalid     (s_axil_awvalid),
+    .s_axil_awready     (s_axil_awready),
+    .s_axil_awaddr      (s_axil_awaddr),
+    .s_axil_wvalid      (s_axil_wvalid),
+    .s_axil_wready      (s_axil_wready),
+    .s_axil_wdata       (s_axil_wdata),
+    .s_axil_wstrb       (s_axil_wstrb),
+    .s_axil_bvalid      (s_axil_bvalid),
+    .s_axil_bready      (s_axil_bready),
+    .s_axil_bresp       (s_axil_bresp),
+    .s_axil_arvalid     (s_axil_arvalid),
+    .s_axil_arready     (s_axil_arready),
+    .s_axil_araddr      (s_axil_araddr),
+    .s_axil_rvalid      (s_axil_rvalid),
+    .s_axil_rready      (s_axil_rready),
+    .s_axil_rdata       (s_axil_rdata),
+    .s_axil_rresp       (s_axil_rresp),
+    .clk                (clk),
+    .reset_n            (core_reset_n),
+    .lite_phase         (lite_phase),
+    .core_ready         (core_ready),
+    .loader_busy        (loader_busy),
+    .active_bank        (active_bank),
+    .core_accept        (core_accept),
+    .core_bases         (core_bases),
+    .core_slot          (core_slot),
+    .base_hold_valid    (base_hold_valid),
+    .base_drop_valid    (base_drop_valid),
+    .base_drop_slot     (base_drop_slot),
+    .base_release_valid (base_release_valid),
+    .base_release_slot  (base_release_slot),
+    .commit_valid       (commit_valid),
+    .commit_count       (commit_count),
+    .commit_taken       (commit_taken),
+    .commit_refused     (commit_refused),
+    .grant_write_valid  (grant_write_valid),
+    .grant_write_index  (grant_write_index),
+    .grant_write_data   (grant_write_data),
+    .grant_write_mask   (grant_write_mask),
+    .event_block_in     (block_event),
+    .event_passed       (event_passed),
+    .event_failed       (event_failed),
+    .event_duplicate    (event_duplicate),
+    .event_rejected     (event_rejected),
+    .event_ack          (event_ack),
+    .event_nack         (event_nack),
+    .event_write_error  (write_error_event)
   );
 
 endmodule

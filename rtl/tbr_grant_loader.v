@@ -3,7 +3,9 @@
 // block count (C / M by a two-bit-a-cycle divider, then the blocks of the
 // CBGs named by cbgti). A probe unit asks the tracker to give up the context,
 // running up to one grant ahead, and the back end reads the context, waits
-// while its descriptor is pending, merges the grant and writes it back.
+// while its descriptor is pending, merges the grant and writes it back. A
+// grant that starts a TB, or reaches a context that holds no base, stores the
+// commit's base slot in the context and reports the hold.
 module tbr_grant_loader (
   input              clk,
   input              reset_n,
@@ -27,9 +29,10 @@ module tbr_grant_loader (
   output reg         error_clear_valid,
   output reg [7:0]   error_clear_context,
 
+  input              core_slot,
   output reg         base_hold_valid,
-  output reg         base_hold_new,
-  output reg [7:0]   base_hold_context,
+  output reg         base_drop_valid,
+  output reg         base_drop_slot,
 
   output reg         store_request,
   output reg         store_write,
@@ -278,13 +281,13 @@ module tbr_grant_loader (
   reg  [1:0]   back_state;
   reg          data_ready;
   reg          read_after_probe;
-  reg  [254:0] context_data;
+  reg  [255:0] context_data;
 
   wire [62:8]  back_grant = slot_grant[back_slot][62:8];
   wire         back_probed = slot_probed[back_slot] || (probe_finish && probe_slot == back_slot);
   wire         back_clean = slot_probed[back_slot] ? slot_clean[back_slot] : probe_clean;
   wire         data_now = data_ready || store_read_valid;
-  wire [254:0] context_now = store_read_valid ? store_read_data[254:0] : context_data[254:0];
+  wire [255:0] context_now = store_read_valid ? store_read_data : context_data;
   wire         data_stale = !back_clean && !read_after_probe;
   wire         merge = (back_state == BACK_READ) && data_now && back_probed && !data_stale && !pending_query_bit && !store_request;
   wire         reread = (back_state == BACK_READ) && data_now && back_probed && data_stale && !store_request;
@@ -301,7 +304,15 @@ module tbr_grant_loader (
   assign slot_release = write_granted;
 
   // Merge
-  wire         new_tb = (back_grant[8] != context_now[251]) || !context_now[254];
+  // A context holds its base from the grant that starts its TB until its
+  // descriptor is taken. The walk leaves C at 0, and a grant never stores 0,
+  // so a context has been granted exactly when its C is not 0.
+  wire         granted = context_now[207:200] != 8'd0;
+  wire         acknowledged = context_now[255] && (context_now[183:176] == context_now[207:200]) &&
+                              (context_now[175:152] == 24'd0);
+  wire         holds_base = granted && !acknowledged;
+  wire         new_tb = (back_grant[8] != context_now[251]) || !granted;
+  wire         take_base = new_tb || !holds_base;
   wire [3:0]   merge_groups = slot_groups[back_slot];
   wire [7:0]   merge_cbgti = slot_cbgti[back_slot];
   wire         every_block = merge_cbgti == 8'd0;
@@ -321,7 +332,7 @@ module tbr_grant_loader (
 
   wire [255:0] merged = {
     1'b0,
-    1'b1,
+    take_base ? core_slot : context_now[254],
     back_grant[10:9],
     back_grant[8],
     back_grant[62:44],
@@ -345,6 +356,7 @@ module tbr_grant_loader (
       data_ready <= 1'b0;
       error_clear_valid <= 1'b0;
       base_hold_valid <= 1'b0;
+      base_drop_valid <= 1'b0;
       issue_slot <= 2'd0;
       back_slot <= 2'd0;
       issued <= 8'd0;
@@ -352,6 +364,7 @@ module tbr_grant_loader (
     end else begin
       error_clear_valid <= 1'b0;
       base_hold_valid <= 1'b0;
+      base_drop_valid <= 1'b0;
 
       if (start) begin
         busy <= (start_count != 8'd0);
@@ -383,7 +396,8 @@ module tbr_grant_loader (
             store_write <= 1'b1;
             back_state <= BACK_WRITE;
             error_clear_valid <= new_tb;
-            base_hold_valid <= 1'b1;
+            base_hold_valid <= take_base;
+            base_drop_valid <= holds_base && new_tb;
           end
         end
         BACK_WRITE: begin
@@ -412,9 +426,9 @@ module tbr_grant_loader (
     end
   end
 
-  // The top two bits of a merged context are constant and are not stored.
-  reg [253:0] write_body;
-  assign store_write_data = {merged[255:254], write_body};
+  // The top bit of a merged context is constant and is not stored.
+  reg [254:0] write_body;
+  assign store_write_data = {merged[255], write_body};
 
   always @(posedge clk) begin
     if (back_start) begin
@@ -422,13 +436,12 @@ module tbr_grant_loader (
       pending_query_context <= next_context;
     end
     if (store_read_valid) begin
-      context_data <= store_read_data[254:0];
+      context_data <= store_read_data;
     end
     if (merge) begin
-      write_body <= merged[253:0];
+      write_body <= merged[254:0];
       error_clear_context <= store_address;
-      base_hold_new <= new_tb;
-      base_hold_context <= store_address;
+      base_drop_slot <= context_now[254];
     end
   end
 

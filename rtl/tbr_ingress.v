@@ -13,7 +13,7 @@ module tbr_ingress #(
 
   input                   core_ready,
   input                   core_accept,
-  input  [135:0]          core_bases,
+  input  [67:0]           core_bases,
 
   input                   stream_tvalid,
   output                  stream_tready,
@@ -27,7 +27,6 @@ module tbr_ingress #(
   input                   lookup_done,
   input  [ENTRY_BITS-1:0] lookup_entry,
   input  [55:0]           lookup_info,
-  input  [1:0]            lookup_slot,
 
   output                  fold_valid,
   input                   fold_ready,
@@ -183,7 +182,7 @@ module tbr_ingress #(
   reg [3:0]            groups_q;
   reg [7:0]            cbgti_q;
   reg [18:0]           offset_q;
-  reg [1:0]            slot_q;
+  reg                  slot_q;
   reg [1:0]            tx_q;
   reg                  granted_q;
   reg                  done_q;
@@ -353,7 +352,7 @@ module tbr_ingress #(
   end
 
   // PDU base plus byte offset, in halves over three cycles
-  wire [39:0] block_base = {core_bases[34*slot_q +: 34], 6'd0};
+  wire [39:0] block_base = {slot_q ? core_bases[67:34] : core_bases[33:0], 6'd0};
 
   always @(posedge clk) begin
     address_partial_q <= {1'b0, offset_q, 6'd0} + {7'd0, offset_product_q};
@@ -490,9 +489,9 @@ module tbr_ingress #(
       groups_q <= lookup_info[23:20];
       cbgti_q <= lookup_info[31:24];
       offset_q <= lookup_info[50:32];
-      slot_q <= lookup_slot;
+      slot_q <= lookup_info[54];
       tx_q <= lookup_info[53:52];
-      granted_q <= lookup_info[54];
+      granted_q <= lookup_info[7:0] != 8'd0;
       done_q <= lookup_info[55];
       multiple_q <= lookup_info[7:0] >= 8'd2;
       end_beat_q <= end_byte[10:3];

@@ -4,7 +4,8 @@
 // and acknowledge pair; the core takes a request only in the cycle after a
 // lite_clk edge, so each transfer is taken once, and the B response waits for
 // the core's answer. The core side also keeps the core copies of accept and
-// of up to four PDU bases, the counters, STATUS and the lite_phase checker.
+// of two PDU bases with a count of the contexts holding each, the counters,
+// STATUS and the lite_phase checker.
 module tbr_lite_regs (
   input              lite_clk,
   input              lite_reset_n,
@@ -35,9 +36,13 @@ module tbr_lite_regs (
   input              active_bank,
 
   output reg         core_accept,
-  output reg [135:0] core_bases,
-  output reg [1:0]   core_slot,
-  input  [3:0]       base_held,
+  output reg [67:0]  core_bases,
+  output reg         core_slot,
+  input              base_hold_valid,
+  input              base_drop_valid,
+  input              base_drop_slot,
+  input              base_release_valid,
+  input              base_release_slot,
   output reg         commit_valid,
   output reg [7:0]   commit_count,
   input              commit_taken,
@@ -306,38 +311,34 @@ module tbr_lite_regs (
 
   wire request_new = take && request_valid && !core_ack && !commit_waiting;
 
-  // Base slot of a commit: the kept base equal to BASE, or else one that no
-  // context holds. The current slot is never counted as free, because the
-  // held flags of the last grants applied reach here a few cycles late.
-  reg [3:0] base_match;
-  reg [3:0] base_free;
-  reg [1:0] base_pick;
-  reg       base_room;
-  integer   s;
+  // Contexts holding each base. A grant that takes a base counts up on the
+  // commit's slot, and a new TB over a held base or a descriptor counts down.
+  reg  [8:0] held_count [0:1];
+  integer    s;
 
-  always @(*) begin
-    for (s = 0; s < 4; s = s + 1) begin
-      base_match[s] = core_bases[34*s +: 34] == hold_base;
-      base_free[s] = !base_held[s] && (core_slot != s[1:0]);
-    end
-    base_pick = core_slot;
-    base_room = 1'b0;
-    for (s = 3; s >= 0; s = s - 1) begin
-      if (base_free[s]) begin
-        base_pick = s[1:0];
-        base_room = 1'b1;
+  always @(posedge clk) begin
+    for (s = 0; s < 2; s = s + 1) begin
+      if (!reset_n) begin
+        held_count[s] <= 9'd0;
+      end else begin
+        held_count[s] <= held_count[s]
+                         + {8'd0, base_hold_valid && core_slot == s[0]}
+                         - {8'd0, base_drop_valid && base_drop_slot == s[0]}
+                         - {8'd0, base_release_valid && base_release_slot == s[0]};
       end
-    end
-    for (s = 3; s >= 0; s = s - 1) begin
-      if (base_match[s]) begin
-        base_pick = s[1:0];
-        base_room = 1'b1;
-      end
-    end
-    if (base_match[core_slot]) begin
-      base_pick = core_slot;
     end
   end
+
+  // Base slot of a commit: the kept base equal to BASE, or else the other one
+  // if no context holds it. The current slot is never taken as free, because
+  // the counts of the last grants applied reach here a few cycles late.
+  wire base_match0 = core_bases[33:0] == hold_base;
+  wire base_match1 = core_bases[67:34] == hold_base;
+  wire base_match_current = core_slot ? base_match1 : base_match0;
+  wire base_match_other = core_slot ? base_match0 : base_match1;
+  wire base_other_free = (core_slot ? held_count[0] : held_count[1]) == 9'd0;
+  wire base_pick = base_match_current ? core_slot : !core_slot;
+  wire base_room = base_match_current || base_match_other || base_other_free;
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -348,8 +349,8 @@ module tbr_lite_regs (
       commit_waiting <= 1'b0;
       grant_write_valid <= 1'b0;
       core_accept <= 1'b0;
-      core_bases <= 136'd0;
-      core_slot <= 2'd0;
+      core_bases <= 68'd0;
+      core_slot <= 1'b0;
       phase_error <= 1'b0;
     end else begin
       grant_write_valid <= 1'b0;
@@ -379,7 +380,7 @@ module tbr_lite_regs (
         core_ack <= 1'b0;
       end
 
-      // A commit that needs a fifth base is refused before the banks swap.
+      // A commit that needs a third base is refused before the banks swap.
       if (commit_check) begin
         commit_check <= 1'b0;
         if (base_room) begin
@@ -399,7 +400,11 @@ module tbr_lite_regs (
         if (commit_taken) begin
           core_accept <= hold_accept;
           core_slot <= base_pick;
-          core_bases[34*base_pick +: 34] <= hold_base;
+          if (base_pick) begin
+            core_bases[67:34] <= hold_base;
+          end else begin
+            core_bases[33:0] <= hold_base;
+          end
         end
       end
 

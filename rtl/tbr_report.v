@@ -1,9 +1,9 @@
 // Feedback and descriptors. Feedback from the tracker goes through an
 // eight-deep queue to the registered fb_* port. Descriptor-pending and error
-// bits are kept per context, with the PDU base that each context holds; a
-// round-robin scan over sixteen groups of sixteen contexts picks a pending
-// context, reads its C, P and offset from the context store, clears its bits
-// and forms the descriptor in three stages.
+// bits are kept per context; a round-robin scan over sixteen groups of
+// sixteen contexts picks a pending context, reads its C, P, offset and base
+// slot from the context store, clears its bits and forms the descriptor in
+// three stages, releasing the context's hold on its base.
 module tbr_report (
   input              clk,
   input              reset_n,
@@ -33,20 +33,15 @@ module tbr_report (
   input  [7:0]       pending_query_context,
   output reg         pending_query_bit,
 
-  input              base_hold_valid,
-  input              base_hold_new,
-  input  [7:0]       base_hold_context,
-  input  [135:0]     core_bases,
-  input  [1:0]       core_slot,
-  output reg [3:0]   base_held,
-  input  [31:0]      lookup_context,
-  output reg [7:0]   lookup_slot,
-
   output reg         store_request,
   output reg [7:0]   store_address,
   input              store_grant,
   input              store_read_valid,
   input  [255:0]     store_read_data,
+
+  input  [67:0]      core_bases,
+  output reg         base_release_valid,
+  output reg         base_release_slot,
 
   output reg         desc_valid,
   input              desc_ready,
@@ -142,59 +137,6 @@ module tbr_report (
     end
   end
 
-  // PDU bases held by contexts. A grant that starts a TB, or reaches a context
-  // that holds no base, gives the context its commit's base slot, and the
-  // descriptor's fields release it.
-  reg [1:0]   slot_of [0:255];
-  reg [255:0] held;
-  reg [255:0] held_in_slot [0:3];
-  integer s;
-
-  always @(posedge clk) begin
-    if (!reset_n) begin
-      held <= 256'd0;
-    end else begin
-      for (n = 0; n < 256; n = n + 1) begin
-        if (base_hold_valid && base_hold_context == n[7:0]) begin
-          held[n] <= 1'b1;
-        end else if (fields_taken && desc_context == n[7:0]) begin
-          held[n] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always @(posedge clk) begin
-    if (!reset_n) begin
-      for (n = 0; n < 256; n = n + 1) begin
-        slot_of[n] <= 2'd0;
-      end
-    end else if (base_hold_valid && (base_hold_new || !held[base_hold_context])) begin
-      slot_of[base_hold_context] <= core_slot;
-    end
-  end
-
-  always @(*) begin
-    for (s = 0; s < 4; s = s + 1) begin
-      for (n = 0; n < 256; n = n + 1) begin
-        held_in_slot[s][n] = held[n] && (slot_of[n] == s[1:0]);
-      end
-    end
-  end
-
-  always @(posedge clk) begin
-    for (s = 0; s < 4; s = s + 1) begin
-      base_held[s] <= |held_in_slot[s];
-    end
-  end
-
-  // Base slot of each port's lookup, read in the tracker's answer cycle
-  always @(posedge clk) begin
-    for (s = 0; s < 4; s = s + 1) begin
-      lookup_slot[2*s +: 2] <= slot_of[lookup_context[8*s +: 8]];
-    end
-  end
-
   // A pending bit in flight from the tracker counts as set.
   always @(posedge clk) begin
     pending_query_bit <= pending[pending_query_context] ||
@@ -237,7 +179,8 @@ module tbr_report (
   reg [7:0]  blocks;
   reg [10:0] payload;
   reg        crc16_single;
-  reg [33:0] desc_base;
+  reg        base_slot;
+  reg [18:0] offset_units;
   reg [33:0] address_units;
   reg        error_flag;
   reg [10:0] product0;
@@ -253,7 +196,9 @@ module tbr_report (
       group_last <= 4'd15;
       store_request <= 1'b0;
       desc_valid <= 1'b0;
+      base_release_valid <= 1'b0;
     end else begin
+      base_release_valid <= desc_state == DESC_SUM;
       case (desc_state)
         DESC_SCAN: begin
           if (|group_any) begin
@@ -311,15 +256,19 @@ module tbr_report (
     if (desc_state == DESC_PICK) begin
       store_address <= {desc_context[7:4], member_pick};
     end
-    desc_base <= core_bases[34*slot_of[desc_context] +: 34];
     if (fields_taken) begin
       blocks <= store_read_data[207:200];
       payload <= store_read_data[218:208];
       crc16_single <= store_read_data[219] && (store_read_data[207:200] == 8'd1);
-      address_units <= desc_base + {15'd0, store_read_data[250:232]};
+      offset_units <= store_read_data[250:232];
+      base_slot <= store_read_data[254];
       error_flag <= error_bits[desc_context];
     end
+    // The hold is released after the base is read, so a commit cannot
+    // replace this base before the descriptor has it.
     if (desc_state == DESC_SUM) begin
+      address_units <= (base_slot ? core_bases[67:34] : core_bases[33:0]) + {15'd0, offset_units};
+      base_release_slot <= base_slot;
       product0 <= blocks * {8'd0, payload[2:0]};
       product1 <= blocks * {8'd0, payload[5:3]};
       product2 <= blocks * {8'd0, payload[8:6]};
