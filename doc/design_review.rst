@@ -19,11 +19,13 @@ DR-1  high     A TB of four blocks NACKs while its passed   Write responses are 
                that takes the entry inherits the old        before that count is zero.
                responses, so its descriptor can precede
                its data.
-DR-2  medium   A one-beat TB of a new context waits for     Context store beside the tracker, lookup     bench ``latency`` (one-beat blocks of
-               allocation. With a wire stage and an         with allocation and context read in at       new TBs), figure
-               eviction it reaches 19 cycles.               most 6 cycles, no multiply for one-block     ``feedback_latency_cycles``
-                                                            TBs.
-                                                            Contention is outside the bound.
+DR-2  medium   A one-beat TB of a new context waits for     Context store beside the tracker, no shift   bench ``latency`` (one-beat blocks of
+               allocation. With a wire stage and an         factor for one-block TBs. Counted from the   new TBs), figure
+               eviction it reaches 19 cycles.               edge that takes the last beat to the first   ``feedback_latency_cycles``, which
+                                                            edge at which ``fb_valid`` is high, such a   counts to the edge that raises
+                                                            block alone gets its feedback after 18       ``fb_valid``, one cycle fewer
+                                                            cycles, a hit after 10. Contention is
+                                                            outside the bound.
 DR-3  medium   Blocks start at PDU + iP and are rarely      The goal is one full write beat a cycle      bench ``workload``, figures
                16-byte aligned, so the payload rate is      while blocks wait. The bench prints the      ``egress_bytes_per_cycle`` and
                below 16 bytes a cycle.                      payload rate beside it. A CRC-only last      ``egress_payload_bytes_per_cycle``

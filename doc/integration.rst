@@ -249,7 +249,10 @@ Resets
 
 ``rst_n`` and ``lite_rst_n`` are active low and synchronous. Each is
 registered at the west edge and then passes a two-stage pipeline, and it acts
-three cycles of its own clock after it reaches the pin. ``rst_n`` is taken on
+three cycles of its own clock after it reaches the pin. Each must therefore
+stay low for at least three cycles of its own clock, because a shorter pulse
+acts after the pin has risen and wipes a first beat or request that a partner
+leaving reset with the pin has already offered. ``rst_n`` is taken on
 ``clk``, which must run while it is low. ``lite_rst_n`` is taken on
 ``lite_clk``, so it acts only while ``lite_phase`` alternates. The chip drives
 ``rst_n`` from a ``core_clk`` register and ``lite_rst_n`` from a register on
@@ -276,9 +279,12 @@ Reset alone            Effect
                        contents and bank 0 is active again. Blocks are taken
                        only after a new commit.
 ``lite_rst_n`` low     The register port's state, CTRL and BASE are reset, and
-                       a transfer under way is lost on both sides. The core
-                       keeps running on its own copies of the control values
-                       and on the grants it has loaded.
+                       a transfer under way is lost on both sides, except that
+                       a grant or COMMIT write that has reached the core may
+                       still take effect. Its response is lost, and
+                       ``active_bank`` in STATUS shows whether a COMMIT swapped
+                       the banks. The core keeps running on its own copies of
+                       the control values and on the grants it has loaded.
 ====================== ========================================================
 
 Every handshake, response and status output has a known value from the end of
@@ -289,7 +295,11 @@ Port budgets
 ------------
 
 Every port but ``clk`` meets a buffer beside its pin, and every port except
-``lite_phase`` is registered close to it. A budget is an input or output delay
+``lite_phase`` is registered close to it, apart from these inputs, which pass
+through logic before their first register: ``m_axi_awready``,
+``m_axi_wready``, ``desc_ready``, ``fb_ready``, ``s_axil_awvalid``,
+``s_axil_wvalid``, ``s_axil_arvalid``, ``s_axil_bready`` and
+``s_axil_rready``. A budget is an input or output delay
 counted from the mean clock arrival at the block's registers, with a minimum
 of 0 ps on both sides. An input budget of 360 ps
 means that the chip's launch and wire may take up to 360 ps after that

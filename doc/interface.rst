@@ -12,7 +12,11 @@ Ports
 -----
 
 Every functional port is registered next to its pin, except ``lite_phase``
-(see Clocks, resets and test in the plan). The scan ports are not:
+(see Clocks, resets and test in the plan) and these inputs, which pass through
+logic before their first register: ``m_axi_awready``, ``m_axi_wready``,
+``desc_ready``, ``fb_ready``, ``s_axil_awvalid``, ``s_axil_wvalid``,
+``s_axil_arvalid``, ``s_axil_bready`` and ``s_axil_rready``. The scan ports
+are not registered:
 ``scan_en`` drives every scan flop and clock gate, and ``scan_in`` and
 ``scan_out`` are the ends of the chains. Budgets count from the mean clock
 arrival at the registers.
@@ -78,15 +82,19 @@ Port                 Dir   Width Meaning
 ``desc_harq``        out   4
 ``desc_address``     out   40    PDU address, base + offset x 64
 ``desc_bytes``       out   18    PDU length, ``C P - 3`` (``P - 2`` for CRC16)
-``desc_error``       out   1     a write of this PDU had an error response
+``desc_error``       out   1     a write of this TB had an error response
+                                 since the grant that started the TB, writes
+                                 before a TB CRC restart included
 ``fb_valid``         out   1
 ``fb_ready``         in    1
 ``fb_ue``            out   4
 ``fb_harq``          out   4
 ``fb_tx``            out   2     transmission number of the grant
 ``fb_ack``           out   1     1 when the TB passed
-``fb_cbg``           out   8     bit ``g`` is 1 when CBG ``g`` passed, and the
-                                 bits of CBGs ``M`` and above are 0
+``fb_cbg``           out   8     bit ``g`` is 1 when every block of CBG ``g``
+                                 has passed, and the bits of CBGs ``M`` and
+                                 above are 0. Every bit is 0 after a TB CRC
+                                 failure.
 ==================== ===== ===== ==============================================
 
 The register port is an AXI4-Lite slave with 12-bit addresses and 32-bit
@@ -129,19 +137,27 @@ both sides.
 Registers
 ---------
 
-Offsets are in bytes.
+Offsets are in bytes, and address bits 1:0 are ignored. Bits that no row
+names (CTRL 31:1, STATUS 31:4, BASE_HI 31:8) read as 0 and ignore writes.
 
 ====== ================ ====== ============ =====================================
 Offset Name             Access Reset        Meaning
 ====== ================ ====== ============ =====================================
 0x000  ID               RO     0x54425201   block identifier
 0x004  CTRL             RW     0 (lite)     bit 0 ``accept``, ports take blocks
+                                            when set. A commit that clears it
+                                            stops every port at once, mid-block
+                                            too, and a block under way goes on
+                                            when a commit sets it again.
 0x008  STATUS           RO/W1C 0 (core)     see below
 0x00C  BASE_LO          RW     0 (lite)     PDU base address bits 31:0, with bits
                                             5:0 read as 0
 0x010  BASE_HI          RW     0 (lite)     PDU base address bits 39:32 in 7:0
 0x014  COMMIT           WO     -            write the grant count (0 to 128) in
                                             bits 7:0 to commit the shadow bank
+                                            (a write without strobe byte 0
+                                            commits zero grants, and the banks
+                                            swap)
 0x020  BLOCKS_IN        RO     0 (core)     first beats accepted
 0x024  BLOCKS_PASSED    RO     0 (core)     folds that set a bit
 0x028  BLOCKS_FAILED    RO     0 (core)     blocks whose check failed
@@ -220,6 +236,11 @@ An AXI4-Lite read and write waiting together Served one at a time, the write fir
 Resets
 ------
 
+Each reset acts three cycles of its own clock after its pin, and it must stay
+low for at least three cycles of that clock. A shorter pulse acts after the
+pin has risen and wipes a first beat or request that a partner leaving reset
+with the pin has already offered.
+
 ============================ ===================================================
 Reset alone                  Effect
 ============================ ===================================================
@@ -232,10 +253,17 @@ Reset alone                  Effect
                              output is low and core writes return SLVERR. The
                              grant banks keep their contents, and the active
                              bank is bank 0 again. A new commit is needed before
-                             blocks are accepted.
+                             blocks are accepted. A grant or COMMIT write that
+                             meets the reset may be answered OKAY (the core
+                             took it before its reset acted) or SLVERR, and
+                             software writes its grants again after the walk.
 ``lite_rst_n`` low           The register port's state, CTRL and BASE are reset.
-                             A transfer under way is lost on both sides. The
-                             core keeps running with its own copies.
+                             A transfer under way is lost on both sides, except
+                             that a grant or COMMIT write that has reached the
+                             core may still take effect. Its response is lost,
+                             and ``active_bank`` in STATUS shows whether a
+                             COMMIT swapped the banks. The core keeps running
+                             with its own copies.
 ============================ ===================================================
 
 Every handshake, response and status output has a known value from the end
@@ -243,7 +271,7 @@ of its reset, ``m_axi_wlast`` (low), ``s_axil_bresp`` and ``s_axil_rresp``
 (OKAY) included. Data and field outputs may be unknown while their valid is
 low.
 
-A transfer is accepted from the first cycle after its reset ends. An ingress
-port takes a first beat once ``core_busy`` is low and a commit has set
-``accept``, and the register port takes an AXI4-Lite request on the first
-``lite_clk`` edge after ``lite_rst_n`` rises.
+An ingress port takes a first beat once ``core_busy`` is low and a commit has
+set ``accept``. The register port takes an AXI4-Lite request from the fifth
+``lite_clk`` edge after ``lite_rst_n`` rises, and a request offered earlier
+waits with its ready low.

@@ -72,10 +72,9 @@ Result                            no error, 10,261,516 states, 68 s
 
 Decisions the model had to make, where the plan leaves a choice open:
 
-* A retransmission whose ``cbgti`` is zero expects no block and would never
-  give feedback. The plan does not say what it does, and the model's software
-  never sends one. A new TB with ``cbgti`` of zero is stored with every CBG
-  sent, as the plan states.
+* The model's software never sends a retransmission whose ``cbgti`` is zero.
+  A new TB with ``cbgti`` of zero is stored with every CBG sent, as the plan
+  states.
 * When the loader writes back an entry whose ACK was given but which has not
   yet freed itself, it sets the descriptor-pending bit as the entry would, and
   then waits for that bit as for any other pending descriptor.

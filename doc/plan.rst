@@ -30,7 +30,7 @@ Resets                     ``rst_n`` (core), ``lite_rst_n`` (register port)
 Tracker entries            ``ENTRIES`` = 16 (allowed 16 to 48)
 Contexts                   256, index {ue[3:0], harq[3:0]}
 Code blocks per TB (C)     1 to 152
-Payload per block (P)      1 to 1,053 bytes
+Payload per block (P)      1 to 1,053 bytes, 238 to 1,053 when ``C`` is 2 or more
 Scan chains                64 (``scan_in[63:0]``, ``scan_out[63:0]``)
 ========================== =====================================================
 
@@ -58,9 +58,9 @@ CRC24A, so the PDU is ``C P - 3`` bytes. A TB of one block carries its TB CRC
 bytes. A block of one beat is legal.
 
 A block passes when its length matches the grant, every ``tkeep`` is legal
-(``8'hFF`` on every beat but the last, ``2^k - 1`` on the last) and its CRC
-check gives zero. The check is CRC24B over the whole block for ``C`` >= 2, and
-the TB CRC over the whole block otherwise.
+(``8'hFF`` on every beat but the last, ``2^k - 1``, ``k`` from 1 to 8, on the
+last) and its CRC check gives zero. The check is CRC24B over the whole block
+for ``C`` >= 2, and the TB CRC over the whole block otherwise.
 
 TB CRC by folding
 ~~~~~~~~~~~~~~~~~
@@ -97,7 +97,8 @@ bank to its context, in order. A grant with a toggled new-data flag starts a
 new TB in its context (bitmap, running CRC and counts cleared). Otherwise it
 is a retransmission and keeps them. Both kinds set the transmission number,
 the CBG transmission bitmap and the number of blocks expected in this
-transmission.
+transmission. The reset walk clears every context to a new-data flag of 0,
+and a context's first grant after the walk starts a new TB whatever its flag.
 
 Before applying a grant the loader looks its context up in the tracker. An
 entry with no block in flight and no write outstanding is written back and
@@ -112,7 +113,8 @@ The loader applies a grant in about five cycles when nothing waits. A slot of
 128 grants then holds lookups for about 650 cycles, which is 0.1% of a 0.5 ms
 slot. The loader stores ``M`` as ``min(max(M, 1), C)``, and a grant whose
 ``cbgti`` is zero, new TB or retransmission, is stored with every one of its
-``M`` CBGs sent.
+``M`` CBGs sent. A new-data grant names every CBG (``cbgti`` zero or all
+``M`` bits).
 
 Blocks
 ~~~~~~
@@ -223,7 +225,9 @@ returns, its entry's write count drops by one.
 Pipeline and budgets
 --------------------
 
-Feedback latency from a block's last beat to ``fb_valid``, without contention:
+Feedback latency is counted from the edge that takes a block's last beat to
+the first edge at which ``fb_valid`` is high. For a block whose TB is in the
+tracker, without contention, it is 10 cycles:
 
 ===== ========================================================
 Cycle Step
@@ -239,11 +243,18 @@ Cycle Step
 ===== ========================================================
 
 That leaves 8 cycles of the 18-cycle bound for wire stages that layout may
-add. A block of a TB not yet in the tracker needs its entry first. Lookup,
-allocation and the context read take at most 6 cycles, and a one-block TB skips
-the multiply, so its feedback comes near cycle 13. The testbench measures 17
-cycles for such a block, the largest of its latency run. Contention (an eviction,
-the grant loader, a full feedback queue) is outside the bound.
+add. A block of a TB not yet in the tracker needs its entry first, and a
+one-beat block of such a TB gets its feedback after 18 cycles when it is
+alone, which is the whole bound. The testbench's figure
+``feedback_latency_cycles`` counts to the edge that raises ``fb_valid``, one
+cycle fewer.
+
+Contention is outside the bound. It comes from an eviction, the grant loader,
+a full feedback queue, or blocks of several ports that need entries at the
+same time. Those blocks queue for the single allocator, which serves one miss
+every 4 cycles, so each miss served ahead costs a block 4 cycles. Four
+one-beat blocks of one-block TBs not in the tracker, with their last beats in
+one cycle, get their feedback after 18, 22, 26 and 30 cycles.
 
 Segment store
 ~~~~~~~~~~~~~
@@ -284,9 +295,12 @@ The period is 904 ps, less 27 ps of uncertainty and 5% OCV on cells and wires.
 The SRAM views are typical only and carry 10% derate, so their 218 ps
 clock-to-output becomes 240 ps. Every functional port is registered next to
 its pin, except ``lite_phase``, which goes straight to the lite gate's enable
-(see Clocks, resets and test). The scan ports meet the flops and clock gates
-directly. The fold loop (entry select, XOR, write-enable
-decode) is the tightest path and stays inside the tracker.
+(see Clocks, resets and test), and these inputs, which pass through logic
+before their first register: ``m_axi_awready``, ``m_axi_wready``,
+``desc_ready``, ``fb_ready``, ``s_axil_awvalid``, ``s_axil_wvalid``,
+``s_axil_arvalid``, ``s_axil_bready`` and ``s_axil_rready``. The scan ports
+meet the flops and clock gates directly. The fold loop (entry select, XOR,
+write-enable decode) is the tightest path and stays inside the tracker.
 
 Units
 -----
@@ -354,7 +368,8 @@ Bits      Field     Meaning
 8         ndi       new-data flag
 10:9      tx        transmission number
 18:11     c         code blocks, 1 to 152
-29:19     p         payload bytes a block, 1 to 1,053
+29:19     p         payload bytes a block, 1 to 1,053 (238 to 1,053 when
+                    ``c`` is 2 or more)
 30        kind      TB CRC of a one-block TB: 0 CRC24A, 1 CRC16
 31        reserved
 35:32     m         CBG count, 1 to 8 (0 is taken as 1)

@@ -54,7 +54,7 @@ is flat, so its flat timing is sign-off's own timing check.
 | DRC and LVS | no error | LVS clean (7 of 7 items); DRC clean (3 of 3 items) | signoff-17, e840875 |
 | Layers | M1 to M7 only | no shape on V7, M8, V8, M9, V9 or Pad | signoff-17, `make check-gds` |
 | Egress rate | 16 bytes a cycle | 16.000 (payload 15.783) | signoff-17, `bench` check |
-| Feedback latency | at most 18 cycles | 17 | signoff-17, `bench` check |
+| Feedback latency | at most 18 cycles without contention, from the edge that takes the last beat to the first edge at which `fb_valid` is high | 17 as the bench counts, to the edge that raises `fb_valid`, which is 18 by the required count | signoff-17, `bench` check |
 | Scan | chains of at most 400 | 64 chains of at most 305 flops; 64 of 64 shift through on the final netlist | signoff-17, `make scan-shift` |
 | Outline | 4.5:1 at 48%, fixed at RTL freeze | die 520.722 x 119.070 um, 48.20% at the floorplan | CI on d4e3be8, `check-floorplan` |
 | SLVT share | at most 32% of cells | 1.42% (1,724 of 121,266 standard cells) | signoff-17, `make check-slvt` |
