@@ -270,8 +270,9 @@ it. A copy can thus be reset alone, together with its own partners.
 Reset alone            Effect
 ====================== ========================================================
 ``rst_n`` low          The ports, banks, tracker, egress and queues, the core
-                       copies of CTRL and the base, STATUS and the counters are
-                       reset. When ``rst_n`` rises, the 256 contexts and their
+                       copy of CTRL, the two kept PDU bases, STATUS and the
+                       counters are reset. When ``rst_n`` rises, the 256
+                       contexts (with the bases they hold) and their
                        descriptor-pending bits are cleared in a 256-cycle walk.
                        Until the walk ends every ``tready``, ``m_axi_bready``
                        and valid output is low, and writes to the grant window

@@ -265,8 +265,9 @@ with the pin has already offered.
 Reset alone                  Effect
 ============================ ===================================================
 ``rst_n`` low                Every core-clock interface, port, bank, the tracker,
-                             the egress, the queues, the core copies of CTRL and
-                             the base, STATUS and the counters are reset. When
+                             the egress, the queues, the core copy of CTRL, the
+                             two kept bases (to 0) and their counts of holding
+                             contexts, STATUS and the counters are reset. When
                              ``rst_n`` rises the 256 contexts and their pending
                              bits are cleared in a 256-cycle walk. Until it ends,
                              every ``tready``, ``m_axi_bready`` and every valid
