@@ -12,7 +12,11 @@ Ports
 -----
 
 Every functional port is registered next to its pin, except ``lite_phase``
-(see Clocks, resets and test in the plan). The scan ports are not:
+(see Clocks, resets and test in the plan) and these inputs, which pass through
+logic before their first register: ``m_axi_awready``, ``m_axi_wready``,
+``desc_ready``, ``fb_ready``, ``s_axil_awvalid``, ``s_axil_wvalid``,
+``s_axil_arvalid``, ``s_axil_bready`` and ``s_axil_rready``. The scan ports
+are not registered:
 ``scan_en`` drives every scan flop and clock gate, and ``scan_in`` and
 ``scan_out`` are the ends of the chains. Budgets count from the mean clock
 arrival at the registers.
@@ -76,17 +80,21 @@ Port                 Dir   Width Meaning
 ``desc_ready``       in    1
 ``desc_ue``          out   4
 ``desc_harq``        out   4
-``desc_address``     out   40    PDU address, base + offset x 64
+``desc_address``     out   40    PDU address, the TB's base + offset x 64
 ``desc_bytes``       out   18    PDU length, ``C P - 3`` (``P - 2`` for CRC16)
-``desc_error``       out   1     a write of this PDU had an error response
+``desc_error``       out   1     a write of this TB had an error response
+                                 since the grant that started the TB, writes
+                                 before a TB CRC restart included
 ``fb_valid``         out   1
 ``fb_ready``         in    1
 ``fb_ue``            out   4
 ``fb_harq``          out   4
 ``fb_tx``            out   2     transmission number of the grant
 ``fb_ack``           out   1     1 when the TB passed
-``fb_cbg``           out   8     bit ``g`` is 1 when CBG ``g`` passed, and the
-                                 bits of CBGs ``M`` and above are 0
+``fb_cbg``           out   8     bit ``g`` is 1 when every block of CBG ``g``
+                                 has passed, and the bits of CBGs ``M`` and
+                                 above are 0. Every bit is 0 after a TB CRC
+                                 failure.
 ==================== ===== ===== ==============================================
 
 The register port is an AXI4-Lite slave with 12-bit addresses and 32-bit
@@ -129,19 +137,27 @@ both sides.
 Registers
 ---------
 
-Offsets are in bytes.
+Offsets are in bytes, and address bits 1:0 are ignored. Bits that no row
+names (CTRL 31:1, STATUS 31:4, BASE_HI 31:8) read as 0 and ignore writes.
 
 ====== ================ ====== ============ =====================================
 Offset Name             Access Reset        Meaning
 ====== ================ ====== ============ =====================================
 0x000  ID               RO     0x54425201   block identifier
 0x004  CTRL             RW     0 (lite)     bit 0 ``accept``, ports take blocks
+                                            when set. A commit that clears it
+                                            stops every port at once, mid-block
+                                            too, and a block under way goes on
+                                            when a commit sets it again.
 0x008  STATUS           RO/W1C 0 (core)     see below
 0x00C  BASE_LO          RW     0 (lite)     PDU base address bits 31:0, with bits
                                             5:0 read as 0
 0x010  BASE_HI          RW     0 (lite)     PDU base address bits 39:32 in 7:0
 0x014  COMMIT           WO     -            write the grant count (0 to 128) in
                                             bits 7:0 to commit the shadow bank
+                                            (a write without strobe byte 0
+                                            commits zero grants, and the banks
+                                            swap)
 0x020  BLOCKS_IN        RO     0 (core)     first beats accepted
 0x024  BLOCKS_PASSED    RO     0 (core)     folds that set a bit
 0x028  BLOCKS_FAILED    RO     0 (core)     blocks whose check failed
@@ -169,9 +185,22 @@ zero and return SLVERR, and writes to them are ignored with SLVERR. A COMMIT
 count above 128 is taken as 128.
 
 CTRL, BASE_LO and BASE_HI are register-port values, cleared by ``lite_rst_n``.
-The core uses its own copies of ``accept`` and the base, taken at each accepted
-commit and cleared only by ``rst_n``. A PDU address is formed when its block
-folds, from the core's base at that time.
+The core uses its own copy of ``accept``, taken at each accepted commit, and
+keeps two PDU bases. Each accepted COMMIT takes BASE as its base: the kept
+base equal to BASE, or else the other kept base if no context holds it, which
+BASE replaces. A grant that starts a TB, or that reaches a context holding no
+base, gives the context its commit's base, and the context holds it until the
+report unit has taken the TB's descriptor fields or a grant starts a new TB in
+the context. Every block of the TB is written at that base + offset x 64 +
+``i P``, and the descriptor reports that base + offset x 64, so a PDU lies
+whole at the address that its descriptor reports whatever BASE software
+writes later. The core's copies are cleared only by ``rst_n``, after which
+both kept bases are 0 and no context holds one.
+
+For example, with BASE = 0x01_0000_0000 a new TB of ue 2 harq 1 at offset
+0x11 is written at 0x01_0000_0440. A later COMMIT with BASE = 0x03_4000_0000
+leaves that TB, its retransmissions and its descriptor at 0x01_0000_0440,
+while TBs started by that COMMIT use 0x03_4000_0000.
 
 Writes to the grant window and to COMMIT reach the core. While the core is in
 reset or in its context walk they are ignored and return SLVERR. A COMMIT is
@@ -202,6 +231,13 @@ A commit for a context open in the tracker   The loader writes the entry back an
 A commit for a context whose descriptor is   The loader waits until the report unit has taken
 pending                                      the descriptor's fields.
 A COMMIT while the loader runs               SLVERR, and the banks do not swap.
+A COMMIT whose BASE equals neither kept      SLVERR, and nothing changes. The COMMIT is
+base while contexts hold both                accepted once no context holds the base that
+                                             the last accepted COMMIT did not use. A TB
+                                             that will never complete keeps holding its
+                                             base until a grant starts a new TB in its
+                                             context, which software can commit under the
+                                             current BASE to free the old one.
 A grant window write and the active bank     The window always addresses the shadow bank. The
                                              active bank cannot be written.
 A read and a write on one bank in one cycle  The read goes first and the write waits in its
@@ -220,22 +256,35 @@ An AXI4-Lite read and write waiting together Served one at a time, the write fir
 Resets
 ------
 
+Each reset acts three cycles of its own clock after its pin, and it must stay
+low for at least three cycles of that clock. A shorter pulse acts after the
+pin has risen and wipes a first beat or request that a partner leaving reset
+with the pin has already offered.
+
 ============================ ===================================================
 Reset alone                  Effect
 ============================ ===================================================
 ``rst_n`` low                Every core-clock interface, port, bank, the tracker,
-                             the egress, the queues, the core copies of CTRL and
-                             the base, STATUS and the counters are reset. When
+                             the egress, the queues, the core copy of CTRL, the
+                             two kept bases (to 0) and their counts of holding
+                             contexts, STATUS and the counters are reset. When
                              ``rst_n`` rises the 256 contexts and their pending
                              bits are cleared in a 256-cycle walk. Until it ends,
                              every ``tready``, ``m_axi_bready`` and every valid
                              output is low and core writes return SLVERR. The
                              grant banks keep their contents, and the active
                              bank is bank 0 again. A new commit is needed before
-                             blocks are accepted.
+                             blocks are accepted. A grant or COMMIT write that
+                             meets the reset may be answered OKAY (the core
+                             took it before its reset acted) or SLVERR, and
+                             software writes its grants again after the walk.
 ``lite_rst_n`` low           The register port's state, CTRL and BASE are reset.
-                             A transfer under way is lost on both sides. The
-                             core keeps running with its own copies.
+                             A transfer under way is lost on both sides, except
+                             that a grant or COMMIT write that has reached the
+                             core may still take effect. Its response is lost,
+                             and ``active_bank`` in STATUS shows whether a
+                             COMMIT swapped the banks. The core keeps running
+                             with its own copies.
 ============================ ===================================================
 
 Every handshake, response and status output has a known value from the end
@@ -243,7 +292,7 @@ of its reset, ``m_axi_wlast`` (low), ``s_axil_bresp`` and ``s_axil_rresp``
 (OKAY) included. Data and field outputs may be unknown while their valid is
 low.
 
-A transfer is accepted from the first cycle after its reset ends. An ingress
-port takes a first beat once ``core_busy`` is low and a commit has set
-``accept``, and the register port takes an AXI4-Lite request on the first
-``lite_clk`` edge after ``lite_rst_n`` rises.
+An ingress port takes a first beat once ``core_busy`` is low and a commit has
+set ``accept``. The register port takes an AXI4-Lite request from the fifth
+``lite_clk`` edge after ``lite_rst_n`` rises, and a request offered earlier
+waits with its ready low.

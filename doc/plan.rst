@@ -30,7 +30,7 @@ Resets                     ``rst_n`` (core), ``lite_rst_n`` (register port)
 Tracker entries            ``ENTRIES`` = 16 (allowed 16 to 48)
 Contexts                   256, index {ue[3:0], harq[3:0]}
 Code blocks per TB (C)     1 to 152
-Payload per block (P)      1 to 1,053 bytes
+Payload per block (P)      1 to 1,053 bytes, 238 to 1,053 when ``C`` is 2 or more
 Scan chains                64 (``scan_in[63:0]``, ``scan_out[63:0]``)
 ========================== =====================================================
 
@@ -58,9 +58,9 @@ CRC24A, so the PDU is ``C P - 3`` bytes. A TB of one block carries its TB CRC
 bytes. A block of one beat is legal.
 
 A block passes when its length matches the grant, every ``tkeep`` is legal
-(``8'hFF`` on every beat but the last, ``2^k - 1`` on the last) and its CRC
-check gives zero. The check is CRC24B over the whole block for ``C`` >= 2, and
-the TB CRC over the whole block otherwise.
+(``8'hFF`` on every beat but the last, ``2^k - 1``, ``k`` from 1 to 8, on the
+last) and its CRC check gives zero. The check is CRC24B over the whole block
+for ``C`` >= 2, and the TB CRC over the whole block otherwise.
 
 TB CRC by folding
 ~~~~~~~~~~~~~~~~~
@@ -97,13 +97,28 @@ bank to its context, in order. A grant with a toggled new-data flag starts a
 new TB in its context (bitmap, running CRC and counts cleared). Otherwise it
 is a retransmission and keeps them. Both kinds set the transmission number,
 the CBG transmission bitmap and the number of blocks expected in this
-transmission.
+transmission. The reset walk clears every context to a new-data flag of 0,
+and a context's first grant after the walk starts a new TB whatever its flag.
 
 Before applying a grant the loader looks its context up in the tracker. An
 entry with no block in flight and no write outstanding is written back and
 freed first. The loader waits for an entry that has either. It also waits
 while the context's descriptor-pending bit is set, so an acknowledged PDU is
-reported before its context is reused. While the loader runs, every lookup
+reported before its context is reused.
+
+PDU bases. The core keeps two PDU bases, and a context holds one from the
+grant that starts its TB until the report unit takes its descriptor's fields
+or a grant starts a new TB in it. An accepted commit uses the kept base equal
+to BASE, or else overwrites the other one if no context holds it. A commit
+that would need a third base is refused with SLVERR before the banks swap. A
+grant that starts a TB, or that reaches a context holding no base, stores the
+commit's base slot in the context (bit 254). The port reads the slot with the
+context's other fields at lookup and the report unit with C, P and the
+offset, so a TB's blocks and its descriptor all use one base. The register
+port counts the contexts holding each base: the loader counts up for each
+grant that takes a base and down for a new TB over a held one, and the report
+unit counts down after it has read a descriptor's base. Two bases let
+software move its buffer once while TBs of the older buffer are still open. While the loader runs, every lookup
 waits, hits included, so no block of a new transmission can reach its context
 before the grant does. A commit while the loader runs is refused with SLVERR
 and the banks stay as they are.
@@ -112,7 +127,8 @@ The loader applies a grant in about five cycles when nothing waits. A slot of
 128 grants then holds lookups for about 650 cycles, which is 0.1% of a 0.5 ms
 slot. The loader stores ``M`` as ``min(max(M, 1), C)``, and a grant whose
 ``cbgti`` is zero, new TB or retransmission, is stored with every one of its
-``M`` CBGs sent.
+``M`` CBGs sent. A new-data grant names every CBG (``cbgti`` zero or all
+``M`` bits).
 
 Blocks
 ~~~~~~
@@ -184,7 +200,8 @@ flops) and frees itself. The write-back makes a late copy of a block of that
 transmission a rejected block, where a refill from an older context would
 count it again and give a second feedback. The report unit issues
 descriptors for pending contexts whenever ``desc_ready`` allows,
-reading C, P and the PDU offset from the context store. No entry waits on
+reading C, P and the PDU offset from the context store and the base from the
+context's base slot. No entry waits on
 ``desc_ready``. Feedback goes through an eight-deep queue, and folds wait while
 it is nearly full.
 
@@ -213,8 +230,8 @@ The egress takes the blocks of the four ports in round-robin order, skips
 failed, rejected and duplicate ones, and reads the rest from the rings one word
 a cycle. A last word that holds only CRC bytes is never read. The aligner
 drops the CRC bytes and shifts each block to its byte address, PDU address +
-``i P``, where the PDU address is the base plus the grant's offset in 64-byte
-units. Block ``i`` writes ``P`` bytes, except the last block of a TB, which
+``i P``, where the PDU address is the TB's base plus the grant's offset in
+64-byte units. Block ``i`` writes ``P`` bytes, except the last block of a TB, which
 writes ``P - 3`` (``P - 3`` or ``P - 2`` when ``C`` = 1). Bursts have at most
 16 beats and never cross a 4 KiB boundary. Up to 16 bursts are outstanding on
 AXI ID 0, so responses return in order. When the last response of a block
@@ -223,7 +240,9 @@ returns, its entry's write count drops by one.
 Pipeline and budgets
 --------------------
 
-Feedback latency from a block's last beat to ``fb_valid``, without contention:
+Feedback latency is counted from the edge that takes a block's last beat to
+the first edge at which ``fb_valid`` is high. For a block whose TB is in the
+tracker, without contention, it is 10 cycles:
 
 ===== ========================================================
 Cycle Step
@@ -239,11 +258,18 @@ Cycle Step
 ===== ========================================================
 
 That leaves 8 cycles of the 18-cycle bound for wire stages that layout may
-add. A block of a TB not yet in the tracker needs its entry first. Lookup,
-allocation and the context read take at most 6 cycles, and a one-block TB skips
-the multiply, so its feedback comes near cycle 13. The testbench measures 17
-cycles for such a block, the largest of its latency run. Contention (an eviction,
-the grant loader, a full feedback queue) is outside the bound.
+add. A block of a TB not yet in the tracker needs its entry first, and a
+one-beat block of such a TB gets its feedback after 18 cycles when it is
+alone, which is the whole bound. The testbench's figure
+``feedback_latency_cycles`` counts to the edge that raises ``fb_valid``, one
+cycle fewer.
+
+Contention is outside the bound. It comes from an eviction, the grant loader,
+a full feedback queue, or blocks of several ports that need entries at the
+same time. Those blocks queue for the single allocator, which serves one miss
+every 4 cycles, so each miss served ahead costs a block 4 cycles. Four
+one-beat blocks of one-block TBs not in the tracker, with their last beats in
+one cycle, get their feedback after 18, 22, 26 and 30 cycles.
 
 Segment store
 ~~~~~~~~~~~~~
@@ -284,9 +310,12 @@ The period is 904 ps, less 27 ps of uncertainty and 5% OCV on cells and wires.
 The SRAM views are typical only and carry 10% derate, so their 218 ps
 clock-to-output becomes 240 ps. Every functional port is registered next to
 its pin, except ``lite_phase``, which goes straight to the lite gate's enable
-(see Clocks, resets and test). The scan ports meet the flops and clock gates
-directly. The fold loop (entry select, XOR, write-enable
-decode) is the tightest path and stays inside the tracker.
+(see Clocks, resets and test), and these inputs, which pass through logic
+before their first register: ``m_axi_awready``, ``m_axi_wready``,
+``desc_ready``, ``fb_ready``, ``s_axil_awvalid``, ``s_axil_wvalid``,
+``s_axil_arvalid``, ``s_axil_bready`` and ``s_axil_rready``. The scan ports
+meet the flops and clock gates directly. The fold loop (entry select, XOR,
+write-enable decode) is the tightest path and stays inside the tracker.
 
 Units
 -----
@@ -337,7 +366,8 @@ Bits      Field        Meaning
 250:232   offset       PDU offset in 64-byte units
 251       ndi          new-data flag of the last grant
 253:252   tx           transmission number of the last grant
-254       granted      a grant has been applied since reset
+254       base         PDU base slot held by the TB; the context has been
+                       granted since reset exactly when ``c`` is not 0
 255       done         feedback for this transmission has been given
 ========= ============ =====================================================
 
@@ -354,7 +384,8 @@ Bits      Field     Meaning
 8         ndi       new-data flag
 10:9      tx        transmission number
 18:11     c         code blocks, 1 to 152
-29:19     p         payload bytes a block, 1 to 1,053
+29:19     p         payload bytes a block, 1 to 1,053 (238 to 1,053 when
+                    ``c`` is 2 or more)
 30        kind      TB CRC of a one-block TB: 0 CRC24A, 1 CRC16
 31        reserved
 35:32     m         CBG count, 1 to 8 (0 is taken as 1)
@@ -376,7 +407,7 @@ Lookup, port ``p`` to tracker (``lookup_*``): ``lookup_valid[p]``,
 ``lookup_context[p][7:0]``. The tracker answers in a later cycle with
 ``lookup_done[p]``, ``lookup_entry[$clog2(ENTRIES)-1:0]`` and the context's
 fields ``lookup_info[55:0]``, which is bits 255:200 of the context (done,
-granted, tx, ndi, offset, cbgti, m, kind, p and c). ``lookup_info`` is shared
+base, tx, ndi, offset, cbgti, m, kind, p and c). ``lookup_info`` is shared
 by the four ports, and each reads it in its own ``lookup_done`` cycle. The
 entry's in-flight count rises in that cycle. A port holds ``lookup_valid``
 until ``lookup_done``.
@@ -427,11 +458,15 @@ Context store arbiter, in priority order: reset walk, tracker write-back and
 fill, grant loader, report unit. Each requester holds its request until granted.
 The read data is valid two cycles after the grant.
 
-Control from the register port: ``core_accept``, ``core_base[39:0]`` (copies
-taken at each commit), ``commit_valid``, ``commit_count[7:0]``,
+Control from the register port: ``core_accept`` (copy taken at each commit),
+``core_bases[67:0]`` (two kept bases, bits 39:6 each) and ``core_slot`` (the
+last commit's base), ``commit_valid``, ``commit_count[7:0]``,
 ``commit_taken`` / ``commit_refused``, grant writes (``grant_write_valid``,
 ``grant_write_index[6:0]``, ``grant_write_data[63:0]``,
-``grant_write_mask[63:0]``), and event pulses for the counters.
+``grant_write_mask[63:0]``), and event pulses for the counters. The loader
+returns ``base_hold_valid`` and ``base_drop_valid`` with ``base_drop_slot``,
+and the report unit ``base_release_valid`` with ``base_release_slot``, for
+the register port's counts of contexts holding each base.
 
 ``core_ready`` is low from reset until the context walk ends. While it is low
 every ``tready`` and every valid output is low.

@@ -132,7 +132,8 @@ module tbr #(
   // Control from the register port
   wire        core_ready;
   wire        core_accept;
-  wire [39:0] core_base;
+  wire [67:0] core_bases;
+  wire        core_slot;
   wire        commit_valid;
   wire [7:0]  commit_count;
   wire        commit_taken;
@@ -192,7 +193,7 @@ module tbr #(
     .scan_en        (scan_en),
     .core_ready     (core_ready),
     .core_accept    (core_accept),
-    .core_base      (core_base),
+    .core_bases     (core_bases),
     .stream_tvalid  (dec0_tvalid),
     .stream_tready  (dec0_tready),
     .stream_tdata   (dec0_tdata),
@@ -235,7 +236,7 @@ module tbr #(
     .scan_en        (scan_en),
     .core_ready     (core_ready),
     .core_accept    (core_accept),
-    .core_base      (core_base),
+    .core_bases     (core_bases),
     .stream_tvalid  (dec1_tvalid),
     .stream_tready  (dec1_tready),
     .stream_tdata   (dec1_tdata),
@@ -278,7 +279,7 @@ module tbr #(
     .scan_en        (scan_en),
     .core_ready     (core_ready),
     .core_accept    (core_accept),
-    .core_base      (core_base),
+    .core_bases     (core_bases),
     .stream_tvalid  (dec2_tvalid),
     .stream_tready  (dec2_tready),
     .stream_tdata   (dec2_tdata),
@@ -321,7 +322,7 @@ module tbr #(
     .scan_en        (scan_en),
     .core_ready     (core_ready),
     .core_accept    (core_accept),
-    .core_base      (core_base),
+    .core_bases     (core_bases),
     .stream_tvalid  (dec3_tvalid),
     .stream_tready  (dec3_tready),
     .stream_tdata   (dec3_tdata),
@@ -605,6 +606,11 @@ module tbr #(
   wire       pending_query_bit;
   wire       error_clear_valid;
   wire [7:0] error_clear_context;
+  wire       base_hold_valid;
+  wire       base_drop_valid;
+  wire       base_drop_slot;
+  wire       base_release_valid;
+  wire       base_release_slot;
 
   tbr_grant_table u_grants (
     .clk                   (clk),
@@ -627,6 +633,10 @@ module tbr #(
     .pending_query_bit     (pending_query_bit),
     .error_clear_valid     (error_clear_valid),
     .error_clear_context   (error_clear_context),
+    .core_slot             (core_slot),
+    .base_hold_valid       (base_hold_valid),
+    .base_drop_valid       (base_drop_valid),
+    .base_drop_slot        (base_drop_slot),
     .store_request         (loader_request),
     .store_write           (loader_write),
     .store_address         (loader_address),
@@ -718,7 +728,9 @@ module tbr #(
     .store_grant           (report_grant),
     .store_read_valid      (report_read_valid),
     .store_read_data       (store_read_data),
-    .core_base             (core_base),
+    .core_bases            (core_bases),
+    .base_release_valid    (base_release_valid),
+    .base_release_slot     (base_release_slot),
     .desc_valid            (desc_valid),
     .desc_ready            (desc_ready),
     .desc_ue               (desc_ue),
@@ -730,49 +742,55 @@ module tbr #(
 
   // Register port
   tbr_lite_regs u_regs (
-    .lite_clk          (lite_clk),
-    .lite_reset_n      (lite_reset_n),
-    .s_axil_awvalid    (s_axil_awvalid),
-    .s_axil_awready    (s_axil_awready),
-    .s_axil_awaddr     (s_axil_awaddr),
-    .s_axil_wvalid     (s_axil_wvalid),
-    .s_axil_wready     (s_axil_wready),
-    .s_axil_wdata      (s_axil_wdata),
-    .s_axil_wstrb      (s_axil_wstrb),
-    .s_axil_bvalid     (s_axil_bvalid),
-    .s_axil_bready     (s_axil_bready),
-    .s_axil_bresp      (s_axil_bresp),
-    .s_axil_arvalid    (s_axil_arvalid),
-    .s_axil_arready    (s_axil_arready),
-    .s_axil_araddr     (s_axil_araddr),
-    .s_axil_rvalid     (s_axil_rvalid),
-    .s_axil_rready     (s_axil_rready),
-    .s_axil_rdata      (s_axil_rdata),
-    .s_axil_rresp      (s_axil_rresp),
-    .clk               (clk),
-    .reset_n           (core_reset_n),
-    .lite_phase        (lite_phase),
-    .core_ready        (core_ready),
-    .loader_busy       (loader_busy),
-    .active_bank       (active_bank),
-    .core_accept       (core_accept),
-    .core_base         (core_base),
-    .commit_valid      (commit_valid),
-    .commit_count      (commit_count),
-    .commit_taken      (commit_taken),
-    .commit_refused    (commit_refused),
-    .grant_write_valid (grant_write_valid),
-    .grant_write_index (grant_write_index),
-    .grant_write_data  (grant_write_data),
-    .grant_write_mask  (grant_write_mask),
-    .event_block_in    (block_event),
-    .event_passed      (event_passed),
-    .event_failed      (event_failed),
-    .event_duplicate   (event_duplicate),
-    .event_rejected    (event_rejected),
-    .event_ack         (event_ack),
-    .event_nack        (event_nack),
-    .event_write_error (write_error_event)
+    .lite_clk           (lite_clk),
+    .lite_reset_n       (lite_reset_n),
+    .s_axil_awvalid     (s_axil_awvalid),
+    .s_axil_awready     (s_axil_awready),
+    .s_axil_awaddr      (s_axil_awaddr),
+    .s_axil_wvalid      (s_axil_wvalid),
+    .s_axil_wready      (s_axil_wready),
+    .s_axil_wdata       (s_axil_wdata),
+    .s_axil_wstrb       (s_axil_wstrb),
+    .s_axil_bvalid      (s_axil_bvalid),
+    .s_axil_bready      (s_axil_bready),
+    .s_axil_bresp       (s_axil_bresp),
+    .s_axil_arvalid     (s_axil_arvalid),
+    .s_axil_arready     (s_axil_arready),
+    .s_axil_araddr      (s_axil_araddr),
+    .s_axil_rvalid      (s_axil_rvalid),
+    .s_axil_rready      (s_axil_rready),
+    .s_axil_rdata       (s_axil_rdata),
+    .s_axil_rresp       (s_axil_rresp),
+    .clk                (clk),
+    .reset_n            (core_reset_n),
+    .lite_phase         (lite_phase),
+    .core_ready         (core_ready),
+    .loader_busy        (loader_busy),
+    .active_bank        (active_bank),
+    .core_accept        (core_accept),
+    .core_bases         (core_bases),
+    .core_slot          (core_slot),
+    .base_hold_valid    (base_hold_valid),
+    .base_drop_valid    (base_drop_valid),
+    .base_drop_slot     (base_drop_slot),
+    .base_release_valid (base_release_valid),
+    .base_release_slot  (base_release_slot),
+    .commit_valid       (commit_valid),
+    .commit_count       (commit_count),
+    .commit_taken       (commit_taken),
+    .commit_refused     (commit_refused),
+    .grant_write_valid  (grant_write_valid),
+    .grant_write_index  (grant_write_index),
+    .grant_write_data   (grant_write_data),
+    .grant_write_mask   (grant_write_mask),
+    .event_block_in     (block_event),
+    .event_passed       (event_passed),
+    .event_failed       (event_failed),
+    .event_duplicate    (event_duplicate),
+    .event_rejected     (event_rejected),
+    .event_ack          (event_ack),
+    .event_nack         (event_nack),
+    .event_write_error  (write_error_event)
   );
 
 endmodule

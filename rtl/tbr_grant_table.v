@@ -28,6 +28,10 @@ module tbr_grant_table (
 
   output             error_clear_valid,
   output [7:0]       error_clear_context,
+  input              core_slot,
+  output             base_hold_valid,
+  output             base_drop_valid,
+  output             base_drop_slot,
 
   output             store_request,
   output             store_write,
@@ -117,6 +121,10 @@ module tbr_grant_table (
     .pending_query_bit     (pending_query_bit),
     .error_clear_valid     (error_clear_valid),
     .error_clear_context   (error_clear_context),
+    .core_slot             (core_slot),
+    .base_hold_valid       (base_hold_valid),
+    .base_drop_valid       (base_drop_valid),
+    .base_drop_slot        (base_drop_slot),
     .store_request         (store_request),
     .store_write           (store_write),
     .store_address         (store_address),

@@ -13,7 +13,7 @@ module tbr_ingress #(
 
   input                   core_ready,
   input                   core_accept,
-  input  [39:0]           core_base,
+  input  [67:0]           core_bases,
 
   input                   stream_tvalid,
   output                  stream_tready,
@@ -182,6 +182,7 @@ module tbr_ingress #(
   reg [3:0]            groups_q;
   reg [7:0]            cbgti_q;
   reg [18:0]           offset_q;
+  reg                  slot_q;
   reg [1:0]            tx_q;
   reg                  granted_q;
   reg                  done_q;
@@ -351,10 +352,12 @@ module tbr_ingress #(
   end
 
   // PDU base plus byte offset, in halves over three cycles
+  wire [39:0] block_base = {slot_q ? core_bases[67:34] : core_bases[33:0], 6'd0};
+
   always @(posedge clk) begin
     address_partial_q <= {1'b0, offset_q, 6'd0} + {7'd0, offset_product_q};
-    address_low_q <= {1'b0, core_base[19:0]} + {1'b0, address_partial_q[19:0]};
-    base_high_q <= core_base[39:20];
+    address_low_q <= {1'b0, block_base[19:0]} + {1'b0, address_partial_q[19:0]};
+    base_high_q <= block_base[39:20];
     partial_high_q <= address_partial_q[25:20];
     address_q <= {base_high_q + {14'd0, partial_high_q} + {19'd0, address_low_q[20]}, address_low_q[19:0]};
     if (setup_q)
@@ -486,8 +489,9 @@ module tbr_ingress #(
       groups_q <= lookup_info[23:20];
       cbgti_q <= lookup_info[31:24];
       offset_q <= lookup_info[50:32];
+      slot_q <= lookup_info[54];
       tx_q <= lookup_info[53:52];
-      granted_q <= lookup_info[54];
+      granted_q <= lookup_info[7:0] != 8'd0;
       done_q <= lookup_info[55];
       multiple_q <= lookup_info[7:0] >= 8'd2;
       end_beat_q <= end_byte[10:3];

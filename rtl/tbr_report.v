@@ -1,8 +1,9 @@
 // Feedback and descriptors. Feedback from the tracker goes through an
 // eight-deep queue to the registered fb_* port. Descriptor-pending and error
 // bits are kept per context; a round-robin scan over sixteen groups of
-// sixteen contexts picks a pending context, reads its C, P and offset from
-// the context store, clears its bits and forms the descriptor in three stages.
+// sixteen contexts picks a pending context, reads its C, P, offset and base
+// slot from the context store, clears its bits and forms the descriptor in
+// three stages, releasing the context's hold on its base.
 module tbr_report (
   input              clk,
   input              reset_n,
@@ -38,7 +39,9 @@ module tbr_report (
   input              store_read_valid,
   input  [255:0]     store_read_data,
 
-  input  [39:0]      core_base,
+  input  [67:0]      core_bases,
+  output reg         base_release_valid,
+  output reg         base_release_slot,
 
   output reg         desc_valid,
   input              desc_ready,
@@ -176,6 +179,8 @@ module tbr_report (
   reg [7:0]  blocks;
   reg [10:0] payload;
   reg        crc16_single;
+  reg        base_slot;
+  reg [18:0] offset_units;
   reg [33:0] address_units;
   reg        error_flag;
   reg [10:0] product0;
@@ -191,7 +196,9 @@ module tbr_report (
       group_last <= 4'd15;
       store_request <= 1'b0;
       desc_valid <= 1'b0;
+      base_release_valid <= 1'b0;
     end else begin
+      base_release_valid <= desc_state == DESC_SUM;
       case (desc_state)
         DESC_SCAN: begin
           if (|group_any) begin
@@ -243,16 +250,25 @@ module tbr_report (
     end
   end
 
+  // The context stays as picked until its fields are read, since a context
+  // of the same group with a lower number can become pending meanwhile.
   always @(posedge clk) begin
-    store_address <= {desc_context[7:4], member_pick};
+    if (desc_state == DESC_PICK) begin
+      store_address <= {desc_context[7:4], member_pick};
+    end
     if (fields_taken) begin
       blocks <= store_read_data[207:200];
       payload <= store_read_data[218:208];
       crc16_single <= store_read_data[219] && (store_read_data[207:200] == 8'd1);
-      address_units <= core_base[39:6] + {15'd0, store_read_data[250:232]};
+      offset_units <= store_read_data[250:232];
+      base_slot <= store_read_data[254];
       error_flag <= error_bits[desc_context];
     end
+    // The hold is released after the base is read, so a commit cannot
+    // replace this base before the descriptor has it.
     if (desc_state == DESC_SUM) begin
+      address_units <= (base_slot ? core_bases[67:34] : core_bases[33:0]) + {15'd0, offset_units};
+      base_release_slot <= base_slot;
       product0 <= blocks * {8'd0, payload[2:0]};
       product1 <= blocks * {8'd0, payload[5:3]};
       product2 <= blocks * {8'd0, payload[8:6]};
