@@ -835,50 +835,59 @@ def bases():
     run.quiet()
 
     # Two commits a round, the second while the first one's blocks are in
-    # flight. Some TBs keep a block back for a few rounds and hold their
-    # base, so that four bases are held at times and a new one is refused.
+    # flight. Some TBs keep a block back for a few rounds, and NACKed TBs
+    # wait to be resent or are dropped for a new TB of their context, so the
+    # base that the last commit did not use is often held and a new one is
+    # refused.
     run.note("random bases")
     pool = [0x10_0000_0000 + k * 0x01_0010_0040 for k in range(6)]
     idle = {(ue << 4) | harq for ue in range(8, 16) for harq in range(16)}
     nacked = {}
     held = []
+
+    def new_tb(context, grants, blocks, sent):
+        c = run.random.randint(1, 4)
+        p = run.random.randint(238, 500) if c > 1 else run.random.randint(4, 200)
+        tb = run.tb(context >> 4, context & 15, c, p, m=run.random.randint(1, c))
+        grants.append(run.fresh(tb))
+        kept = c > 1 and run.random.random() < 0.3
+        for i in range(c):
+            corrupt = (run.random.randrange(p), 0x40) if run.random.random() < 0.15 else None
+            block = tb.block(i, 0, corrupt=corrupt)
+            if kept and i == c - 1:
+                held.append((tb, 0, block))
+            else:
+                blocks.append(block)
+        if not kept:
+            sent.append((tb, 0))
+
     for round_number in range(24):
         sent = []
         for part in range(2):
             grants, blocks = [], []
             if part == 0:
-                for context in run.random.sample(sorted(nacked), min(len(nacked), 3)):
+                for context in run.random.sample(sorted(nacked), len(nacked)):
                     tb, tx, groups = nacked.pop(context)
+                    if run.random.random() < 0.3:
+                        new_tb(context, grants, blocks, sent)
+                        continue
                     tx = (tx + 1) % 4
                     grants.append(run.resend(tb, tx, groups))
                     blocks += [tb.block(i, tx) for i in range(tb.c) if groups >> cbg_of(i, tb.c, tb.m) & 1]
                     sent.append((tb, tx))
             for context in run.random.sample(sorted(idle), run.random.randint(2, 5)):
                 idle.remove(context)
-                c = run.random.randint(1, 4)
-                p = run.random.randint(238, 500) if c > 1 else run.random.randint(4, 200)
-                tb = run.tb(context >> 4, context & 15, c, p, m=run.random.randint(1, c))
-                grants.append(run.fresh(tb))
-                kept = c > 1 and run.random.random() < 0.3
-                for i in range(c):
-                    corrupt = (run.random.randrange(p), 0x40) if run.random.random() < 0.15 else None
-                    block = tb.block(i, 0, corrupt=corrupt)
-                    if kept and i == c - 1:
-                        held.append((tb, 0, block))
-                    else:
-                        blocks.append(block)
-                if not kept:
-                    sent.append((tb, 0))
+                new_tb(context, grants, blocks, sent)
             commit_with_random_base(run, pool, grants)
             run.random.shuffle(blocks)
             for block in blocks:
                 run.send(run.random.randrange(4), block)
         for tb, tx, block in list(held):
-            if run.random.random() < 0.25:
+            if run.random.random() < 0.6:
                 held.remove((tb, tx, block))
                 run.send(run.random.randrange(4), block)
                 sent.append((tb, tx))
-        if run.random.random() < 0.5:
+        if run.random.random() < 0.25:
             run.feedback_barrier()
         else:
             run.quiet()
@@ -916,12 +925,12 @@ def commit_with_random_base(run, pool, grants):
 
 def refusal():
     run = Scenario("refusal", 1212, 40000)
-    start(run, 0x04_0000_0000)
+    first, second, third, fourth = 0x04_0000_0000, 0x05_0000_0040, 0x06_1000_0000, 0x07_0000_0080
+    start(run, first)
 
-    run.note("case C: four bases held")
-    kept = [0x04_0000_0000, 0x05_0000_0040, 0x06_1000_0000, 0x07_0000_0080]
+    run.note("case C: two bases held")
     tbs = []
-    for number, base in enumerate(kept):
+    for number, base in enumerate((first, second)):
         run.set_base(base)
         tb = run.tb(3, number, 2, 300)
         assert run.commit([tb.grant(1, 0)])
@@ -929,8 +938,8 @@ def refusal():
         tbs.append(tb)
     run.sync()
 
-    run.note("a fifth base refused")
-    run.set_base(0x08_0000_0000)
+    run.note("a third base refused")
+    run.set_base(third)
     extra = run.tb(3, 4, 1, 40)
     run.write_grants([extra.grant(1, 0)])
     run.status()
@@ -940,21 +949,42 @@ def refusal():
     run.sync()
     run.counters()
 
+    # The first base is the one the last commit did not use, so taking it
+    # again also shows that the refused commit replaced nothing.
     run.note("a held base taken again")
-    run.set_base(kept[2])
+    run.set_base(first)
     again = run.tb(3, 5, 1, 40)
     assert run.commit([again.grant(1, 0)])
     run.send(1, again.block(0, 0))
     run.quiet()
 
-    run.note("fifth base after a release")
+    run.note("third base after a release")
     run.send(2, tbs[1].block(1, 0))
     run.quiet()
-    run.set_base(0x08_0000_0000)
+    run.set_base(third)
     assert run.commit([run.fresh(extra)])
     run.send(3, extra.block(0, 0))
-    for number in (0, 2, 3):
-        run.send(number, tbs[number].block(1, 0))
+    run.quiet()
+
+    # The NACKed TB is never resent and keeps the first base until a new TB
+    # of its context is committed under the current base.
+    run.note("a NACKed TB holds its base")
+    run.send(0, tbs[0].block(1, 0, corrupt=(100, 0x04)))
+    run.quiet()
+    run.set_base(fourth)
+    last = run.tb(3, 6, 1, 40)
+    run.write_grants([last.grant(1, 0)])
+    assert not run.commit_only([last.grant(1, 0)])
+    run.status()
+
+    run.note("a new TB frees the old base")
+    run.set_base(third)
+    renewed = run.tb(3, 0, 1, 60)
+    assert run.commit([run.fresh(renewed)])
+    run.send(1, renewed.block(0, 0))
+    run.set_base(fourth)
+    assert run.commit([last.grant(1, 0)])
+    run.send(2, last.block(0, 0))
     finish(run)
     return run
 

@@ -332,9 +332,10 @@ class Context:
     remaining: int = 0
     cbg_fail: int = 0
     error: bool = False
-    base: int = 0
+    slot: int = 0
     holding: bool = False
     acked: bool = False
+    described: bool = False
 
 
 class ScenarioError(Exception):
@@ -352,6 +353,8 @@ class Model:
         self.counters = {name: 0 for name, _ in COUNTERS}
         self.active_bank = 0
         self.core_accept = 0
+        self.bases = [0, 0]
+        self.current = 0
 
     def clone(self):
         other = Model.__new__(Model)
@@ -361,22 +364,24 @@ class Model:
         other.counters = dict(self.counters)
         other.active_bank = self.active_bank
         other.core_accept = self.core_accept
+        other.bases = list(self.bases)
+        other.current = self.current
         return other
 
     def base_taken(self, base, unsure=()):
         """True when a COMMIT with this BASE is taken, False when it is refused and
         None when that depends on whether ACKed contexts, or those in unsure, have
-        released their bases yet."""
-        held, maybe = set(), set()
-        for number, state in enumerate(self.contexts):
-            if state.holding:
-                (maybe if state.acked or number in unsure else held).add(state.base)
-        maybe = sorted(maybe - held)
-        outcomes = set()
-        for pick in range(1 << len(maybe)):
-            kept = held | {value for bit, value in enumerate(maybe) if pick >> bit & 1}
-            outcomes.add(base in kept or len(kept) < 4)
-        return outcomes.pop() if len(outcomes) == 1 else None
+        released the other kept base yet."""
+        if base in self.bases:
+            return True
+        other = 1 - self.current
+        holders = [number for number, state in enumerate(self.contexts)
+                   if state.holding and state.slot == other]
+        if not holders:
+            return True
+        if any(not self.contexts[number].acked and number not in unsure for number in holders):
+            return False
+        return None
 
     def release_described(self):
         for state in self.contexts:
@@ -384,19 +389,26 @@ class Model:
                 state.holding = False
 
     def commit(self, grants, base, accept):
+        if self.base_taken(base) is not True:
+            raise ScenarioError(f"commit under base {base:#x} is not sure to be taken")
+        # The current slot wins a tie, which only the two zero bases after reset can give
+        if base != self.bases[self.current]:
+            self.current ^= 1
+            self.bases[self.current] = base
         self.active_bank ^= 1
         self.core_accept = accept
         for grant in grants:
-            self.apply_grant(grant, base)
+            self.apply_grant(grant, self.current)
 
-    def apply_grant(self, g, base):
+    def apply_grant(self, g, slot):
         state = self.contexts[g.context]
         new = (not state.granted) or g.ndi != state.ndi
         if new:
             state.bitmap, state.crc, state.passed, state.error = 0, 0, 0, False
+            state.described = False
         # The loader waits for an ACKed context's descriptor fields, so its base is free by now
         if new or not state.holding or state.acked:
-            state.base, state.holding = base, True
+            state.slot, state.holding = slot, True
         state.acked = False
         groups = cbg_count(g.c, g.m)
         if g.cbgti >> groups:
@@ -410,7 +422,7 @@ class Model:
         state.remaining = sum(1 for i in range(g.c) if accepted >> cbg_of(i, g.c, g.m) & 1)
 
     def pdu_address(self, state):
-        return (state.base + state.offset * 64) & ((1 << 40) - 1)
+        return (self.bases[state.slot] + state.offset * 64) & ((1 << 40) - 1)
 
     def write_error(self, address, count):
         for low, high, _ in self.error_regions:
@@ -491,7 +503,10 @@ class Model:
         if full and state.crc == 0:
             if state.cbg_fail:
                 raise ScenarioError("a CBG failed and passed in one acknowledged transmission")
-            state.acked = True
+            # A second ACK of a described TB has no defined descriptor, as its blocks lie at the old base
+            if state.described:
+                raise ScenarioError("a TB acknowledged again after its descriptor")
+            state.acked, state.described = True, True
             self.counters["tb_ack"] += 1
             cbg = (1 << groups) - 1
             return [("feedback", number, state.tx, 1, cbg),
@@ -716,7 +731,7 @@ class Scenario:
     def pdu_address(self, tb):
         state = self.model.contexts[tb.context]
         assert state.holding, "the TB's context holds no base"
-        return state.base + tb.offset * 64
+        return self.model.bases[state.slot] + tb.offset * 64
 
     def counters(self):
         for name, address in COUNTERS:
