@@ -823,6 +823,7 @@ module tbr_tb;
   task automatic feedback_agent();
     bit ready;
     int c;
+    longint latency;
     logic [18:0] now;
     ready = gate(CH_FB_READY);
     if (!partner_active) begin
@@ -834,13 +835,16 @@ module tbr_tb;
     c = int'({fb_ue, fb_harq});
     if (fb_open && (!fb_valid || now != fb_held))
       fail("feedback valid held until ready", $sformatf("fb_valid %0d fields %05h, before %05h", fb_valid, now, fb_held));
+    // fb_valid seen here rose at the last rising edge, and the first edge
+    // that samples it high is the next one, where the latency count ends.
     if (fb_valid && !fb_open && latency_on) begin
+      latency = cycle + 1 - last_beat_cycle[c];
       if (trace)
         $display("NOTE [cycle %0d] fb_valid of ue %0d harq %0d, %0d cycles after its last beat", cycle, c >> 4, c & 15,
-                 cycle - last_beat_cycle[c]);
+                 latency);
       latency_count++;
-      if (cycle - last_beat_cycle[c] > latency_max) begin
-        latency_max = cycle - last_beat_cycle[c];
+      if (latency > latency_max) begin
+        latency_max = latency;
         latency_context = c;
       end
     end
