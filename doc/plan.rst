@@ -288,11 +288,39 @@ before the block's record allows a read of it. A ring holds seven blocks of
 1,056 bytes (7 x 66 words).
 
 A port drops ``tready`` when its ring cannot take the next word. It also drops
-it whenever it cannot move a beat on. This happens on a first beat while its
-previous block still waits to hand over its fold request or its record (the
-egress keeps two records a port), and on a block's 29th beat while the block's
-lookup is unresolved. A port therefore holds at most five blocks in its ring,
-and short blocks fill the record queue long before the ring.
+it whenever it cannot move a beat on. A port starts a block only from its
+idle state, once the previous block has handed over its fold request and its
+record (the egress keeps two records a port). With blocks offered back to
+back, the next block's first two beats fill the pin register and the two-beat
+queue while the previous block closes, and ``tready`` is then low for two
+cycles. A block that is its TB's only block also waits for its own lookup
+before the port takes the next one, and any block waits on its 29th beat
+while its lookup is unresolved. A port therefore holds at most five blocks in
+its ring, and short blocks fill the record queue long before the ring.
+
+Ingress rate
+~~~~~~~~~~~~
+
+The requirement is one beat per port per cycle in bursts, and the design
+falls short of it at every block size. The bench run ``ingress`` offers port
+0 blocks back to back, with the egress keeping up and the fabric always
+ready, and counts beats taken over cycles in which a beat was offered. Port 1
+busy at the same time changes the figures by at most 0.008.
+
+=============================== ====================
+Blocks offered                  Beats a cycle
+=============================== ====================
+1,056 bytes, one TB             0.986
+241 bytes, one TB               0.941
+one-block TBs of 1,053 bytes    0.985
+one-block TBs of 240 bytes      0.939
+one-block TBs of 64 bytes       0.620
+one-block TBs of 8 bytes        0.082
+=============================== ====================
+
+The figure that the run reports is the lowest of these. The decoders deliver
+blocks of 31 beats or more for any TB of two or more blocks, so the long
+cases are the common ones.
 
 Egress rate
 ~~~~~~~~~~~
