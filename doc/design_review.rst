@@ -90,6 +90,46 @@ SR-5  medium   A second COMMIT swaps the banks while the    A COMMIT while the l
                                                             ``loader_busy``.
 ===== ======== ============================================ ============================================ ======================================
 
+Per-TB PDU base
+---------------
+
+The rule that a TB keeps the PDU base of the commit that started it was
+reviewed in the same way, against the requirements and the plan, in a first
+version with four kept bases and a base slot table beside the report unit.
+That table cost about 8% more standard-cell area at synthesis (commit
+c381ab7), so the slot moved into the context
+(bit 254) and the kept bases became two. The rows give the findings as they
+apply to the design now.
+
+===== ======== ============================================ ============================================ ======================================
+Row   Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ======================================
+PB-1  high     A TB that is NACKed and never retransmitted  A grant that starts a new TB in the context   bench ``refusal``
+               holds its base for good, so after the next   releases the old base. Software commits one
+               buffer move every COMMIT with a new BASE is  under the current BASE for each abandoned
+               refused.                                     context. The interface says so.
+PB-2  medium   The last grant of a commit gives its context The slot is written into the context by the  bench ``bases`` (random BASE changes
+               a new slot, and a lookup or the next COMMIT  loader before lookups resume, and the        between commits)
+               acts on the old one before a side table      current slot is never taken as free, so no
+               catches up.                                  late count can free it.
+PB-3  medium   A retransmission grant for a TB whose        None in hardware. The grant gives the        not covered: the scheduler never
+               descriptor was taken gives the context the   context its own commit's base. The repeated  sends such a grant, and no bench run
+               new base, and the repeated ACK reports a     ACK writes nothing, so only the descriptor   makes one
+               second descriptor at an address where no     carries the new base.
+               data was written.
+PB-4  medium   Held bases that survive a core reset make    ``rst_n`` clears both kept bases and their   bench ``resets`` (core reset with TBs
+               every COMMIT with a new BASE refused.        counts, and the walk clears every context.   open, then a commit with a non-zero
+                                                            The reset tables say so.                     BASE)
+PB-5  medium   An ACK's last write drains and the loader    None needed. An ACKed entry sets its         HARQ message model, bench ``loader``
+               applies a new-data grant before the pending  context's pending bit before it frees
+               bit is set, so the descriptor reports the    itself, and the loader reads the bit only
+               new TB.                                      after the tracker has given up the entry.
+PB-6  low      A COMMIT replaces a base between the         The report unit reads the base a cycle after bench ``bases``
+               descriptor's context read and its use.       the fields and releases the hold only then.
+PB-7  low      Software cannot read the kept bases back to  None. Software knows the bases it committed, bench ``refusal``
+               point BASE at one of them after a refusal.   and there are only two.
+===== ======== ============================================ ============================================ ======================================
+
 Protocol models
 ---------------
 
