@@ -97,8 +97,8 @@ The rule that a TB keeps the PDU base of the commit that started it was
 reviewed in the same way, against the requirements and the plan, in a first
 version with four kept bases and a base slot table beside the report unit.
 That table cost about 8% more standard-cell area at synthesis (commit
-c381ab7), so the slot moved into the context
-(bit 254) and the kept bases became two. The rows give the findings as they
+c381ab7), so the slot moved into the context (bit 254) and the kept bases
+became two. The rows give the findings as they
 apply to the design now.
 
 ===== ======== ============================================ ============================================ ======================================
