@@ -22,8 +22,8 @@ DR-1  high     A TB of four blocks NACKs while its passed   Write responses are 
 DR-2  medium   A one-beat TB of a new context waits for     Context store beside the tracker, no shift   bench ``latency`` (one-beat blocks of
                allocation. With a wire stage and an         factor for one-block TBs. Counted from the   new TBs), figure
                eviction it reaches 19 cycles.               edge that takes the last beat to the first   ``feedback_latency_cycles``, which
-                                                            edge at which ``fb_valid`` is high, such a   counts to the edge that raises
-                                                            block alone gets its feedback after 18       ``fb_valid``, one cycle fewer
+                                                            edge at which ``fb_valid`` is high, such a   counted the same way
+                                                            block alone gets its feedback after 18
                                                             cycles, a hit after 10. Contention is
                                                             outside the bound.
 DR-3  medium   Blocks start at PDU + iP and are rarely      The goal is one full write beat a cycle      bench ``workload``, figures

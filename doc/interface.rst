@@ -231,6 +231,10 @@ A commit for a context open in the tracker   The loader writes the entry back an
 A commit for a context whose descriptor is   The loader waits until the report unit has taken
 pending                                      the descriptor's fields.
 A COMMIT while the loader runs               SLVERR, and the banks do not swap.
+A retransmission grant for a TB whose        Its blocks are duplicates and write nothing,
+descriptor has been taken                    and its ACK gives a second descriptor with the
+                                             base of that grant's commit. The scheduler
+                                             must not send such a grant.
 A COMMIT whose BASE equals neither kept      SLVERR, and nothing changes. The COMMIT is
 base while contexts hold both                accepted once no context holds the base that
                                              the last accepted COMMIT did not use. A TB

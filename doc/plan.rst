@@ -261,8 +261,7 @@ That leaves 8 cycles of the 18-cycle bound for wire stages that layout may
 add. A block of a TB not yet in the tracker needs its entry first, and a
 one-beat block of such a TB gets its feedback after 18 cycles when it is
 alone, which is the whole bound. The testbench's figure
-``feedback_latency_cycles`` counts to the edge that raises ``fb_valid``, one
-cycle fewer.
+``feedback_latency_cycles`` uses this count.
 
 Contention is outside the bound. It comes from an eviction, the grant loader,
 a full feedback queue, or blocks of several ports that need entries at the
@@ -304,8 +303,9 @@ Ingress rate
 The requirement is one beat per port per cycle in bursts, and the design
 falls short of it at every block size. The bench run ``ingress`` offers port
 0 blocks back to back, with the egress keeping up and the fabric always
-ready, and counts beats taken over cycles in which a beat was offered. Port 1
-busy at the same time changes the figures by at most 0.008.
+ready, and counts beats taken over cycles in which a beat was offered. With
+port 1 busy at the same time the figures change by at most 0.008, and the
+lowest becomes 0.079.
 
 =============================== ====================
 Blocks offered                  Beats a cycle
