@@ -68,9 +68,7 @@
       "+test=entries",
       "+test=loader",
       "+test=short",
-      "+test=descriptors",
       "+test=bases",
-      "+test=refusal",
       "+test=ingress",
       "+test=workload +fabric=aw_waits_for_w"
     ]

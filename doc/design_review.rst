@@ -104,7 +104,7 @@ apply to the design now.
 ===== ======== ============================================ ============================================ ======================================
 Row   Severity Failing case                                 Fix                                          Covered by
 ===== ======== ============================================ ============================================ ======================================
-PB-1  high     A TB that is NACKed and never retransmitted  A grant that starts a new TB in the context   bench ``refusal``
+PB-1  high     A TB that is NACKed and never retransmitted  A grant that starts a new TB in the context   bench ``bases`` (case C)
                holds its base for good, so after the next   releases the old base. Software commits one
                buffer move every COMMIT with a new BASE is  under the current BASE for each abandoned
                refused.                                     context. The interface says so.
@@ -126,7 +126,7 @@ PB-5  medium   An ACK's last write drains and the loader    None needed. An ACKe
                new TB.                                      after the tracker has given up the entry.
 PB-6  low      A COMMIT replaces a base between the         The report unit reads the base a cycle after bench ``bases``
                descriptor's context read and its use.       the fields and releases the hold only then.
-PB-7  low      Software cannot read the kept bases back to  None. Software knows the bases it committed, bench ``refusal``
+PB-7  low      Software cannot read the kept bases back to  None. Software knows the bases it committed, bench ``bases`` (case C)
                point BASE at one of them after a refusal.   and there are only two.
 ===== ======== ============================================ ============================================ ======================================
 

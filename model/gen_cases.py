@@ -727,35 +727,7 @@ def loader():
 # short
 
 def short():
-    run = Scenario("short", 909, 20000)
-    start(run, 0x66_0000_0000)
-    for round_number in range(2):
-        run.note(f"backlog {round_number} in a stall")
-        ue = 4 * round_number
-        sixteen = [run.tb(ue, h, 1, 18, kind=1) for h in range(16)]
-        tiny = [run.tb(ue + 1, h, 1, 8 - h % 4, kind=1) for h in range(8)]
-        big = run.tb(ue + 2, 0, 2, 1053, m=2)
-        run.commit([tb.grant(1, 0) for tb in sixteen + tiny + [big]])
-        run.mode(CH_AWREADY, MODE_OFF)
-        run.mode(CH_WREADY, MODE_OFF)
-        order = sixteen if round_number == 0 else [x for pair in zip(sixteen[:8], tiny) for x in pair]
-        rest = tiny if round_number == 0 else sixteen[8:]
-        for tb in order + rest:
-            run.send(0, tb.block(0, 0))
-        run.emit("wait_ports", timeout=1000, go_on=1)
-        run.mode(CH_AWREADY, MODE_ON)
-        run.mode(CH_WREADY, MODE_ON)
-        run.send(0, big.block(0, 0))
-        run.send(0, big.block(1, 0))
-        run.quiet()
-    finish(run)
-    return run
-
-
-# descriptors
-
-def descriptors():
-    run = Scenario("descriptors", 1010, 100000)
+    run = Scenario("short", 1010, 100000)
     start(run, 0x12_4000_0000)
 
     # Ten small TBs ahead put ue 11's at offsets 0x1E, 0x21 and 0x24
@@ -798,21 +770,111 @@ def descriptors():
         arrive(run, [(run.random.randint(0, window), run.random.randrange(4), tb.block(0, 0)) for tb in tbs])
         run.quiet()
     finish(run)
+
+    # The backlog rounds draw from a seed of their own, so they stay the same
+    # when the descriptor rounds ahead of them change.
+    run.random.seed(909)
+    run.set_base(0x66_0000_0000)
+    for round_number in range(2):
+        run.note(f"backlog {round_number} in a stall")
+        ue = 4 * round_number
+        sixteen = [run.tb(ue, h, 1, 18, kind=1) for h in range(16)]
+        tiny = [run.tb(ue + 1, h, 1, 8 - h % 4, kind=1) for h in range(8)]
+        big = run.tb(ue + 2, 0, 2, 1053, m=2)
+        run.commit([run.fresh(tb) for tb in sixteen + tiny + [big]])
+        run.mode(CH_AWREADY, MODE_OFF)
+        run.mode(CH_WREADY, MODE_OFF)
+        order = sixteen if round_number == 0 else [x for pair in zip(sixteen[:8], tiny) for x in pair]
+        rest = tiny if round_number == 0 else sixteen[8:]
+        for tb in order + rest:
+            run.send(0, tb.block(0, 0))
+        run.emit("wait_ports", timeout=1000, go_on=1)
+        run.mode(CH_AWREADY, MODE_ON)
+        run.mode(CH_WREADY, MODE_ON)
+        run.send(0, big.block(0, 0))
+        run.send(0, big.block(1, 0))
+        run.quiet()
+    finish(run)
     return run
 
 
 # bases
 
 def bases():
-    run = Scenario("bases", 1111, 60000)
-    start(run, 0x01_0000_0000)
+    run = Scenario("bases", 1212, 60000)
+    first, second, third, fourth = 0x04_0000_0000, 0x05_0000_0040, 0x06_1000_0000, 0x07_0000_0080
+    start(run, first)
+
+    run.note("case C: two bases held")
+    tbs = []
+    for number, base in enumerate((first, second)):
+        run.set_base(base)
+        tb = run.tb(3, number, 2, 300)
+        assert run.commit([tb.grant(1, 0)])
+        run.send(number, tb.block(0, 0))
+        tbs.append(tb)
+    run.sync()
+
+    run.note("a third base refused")
+    run.set_base(third)
+    extra = run.tb(3, 4, 1, 40)
+    run.write_grants([extra.grant(1, 0)])
+    run.status()
+    assert not run.commit_only([extra.grant(1, 0)])
+    run.status()
+    run.send(0, extra.block(0, 0))
+    run.sync()
+    run.counters()
+
+    # The first base is the one the last commit did not use, so taking it
+    # again also shows that the refused commit replaced nothing.
+    run.note("a held base taken again")
+    run.set_base(first)
+    again = run.tb(3, 5, 1, 40)
+    assert run.commit([again.grant(1, 0)])
+    run.send(1, again.block(0, 0))
+    run.quiet()
+
+    run.note("third base after a release")
+    run.send(2, tbs[1].block(1, 0))
+    run.quiet()
+    run.set_base(third)
+    assert run.commit([run.fresh(extra)])
+    run.send(3, extra.block(0, 0))
+    run.quiet()
+
+    # The NACKed TB is never resent and keeps the first base until a new TB
+    # of its context is committed under the current base.
+    run.note("a NACKed TB holds its base")
+    run.send(0, tbs[0].block(1, 0, corrupt=(100, 0x04)))
+    run.quiet()
+    run.set_base(fourth)
+    last = run.tb(3, 6, 1, 40)
+    run.write_grants([last.grant(1, 0)])
+    assert not run.commit_only([last.grant(1, 0)])
+    run.status()
+
+    run.note("a new TB frees the old base")
+    run.set_base(third)
+    renewed = run.tb(3, 0, 1, 60)
+    assert run.commit([run.fresh(renewed)])
+    run.send(1, renewed.block(0, 0))
+    run.set_base(fourth)
+    assert run.commit([last.grant(1, 0)])
+    run.send(2, last.block(0, 0))
+    finish(run)
+
+    # Cases A and B and the random rounds draw from a seed of their own, so
+    # they stay the same when case C changes.
+    run.random.seed(1111)
+    run.set_base(0x01_0000_0000)
 
     run.note("case A: descriptors held")
     run.mode(CH_DESC_READY, MODE_OFF)
     wide = run.tb(1, 1, 3, 300, offset=1)
     narrow = [run.tb(ue, 1, 1, 40) for ue in (2, 3, 4)]
     assert narrow[0].offset * 64 == 0x440
-    run.commit([tb.grant(1, 0) for tb in [wide] + narrow])
+    run.commit([run.fresh(tb) for tb in [wide] + narrow])
     spread(run, [wide.block(i, 0) for i in range(3)] + [tb.block(0, 0) for tb in narrow])
     run.quiet(descriptors=False)
     run.set_base(0x03_4000_0000)
@@ -921,74 +983,6 @@ def commit_with_random_base(run, pool, grants):
     assert run.commit(grants)
 
 
-# refusal
-
-def refusal():
-    run = Scenario("refusal", 1212, 40000)
-    first, second, third, fourth = 0x04_0000_0000, 0x05_0000_0040, 0x06_1000_0000, 0x07_0000_0080
-    start(run, first)
-
-    run.note("case C: two bases held")
-    tbs = []
-    for number, base in enumerate((first, second)):
-        run.set_base(base)
-        tb = run.tb(3, number, 2, 300)
-        assert run.commit([tb.grant(1, 0)])
-        run.send(number, tb.block(0, 0))
-        tbs.append(tb)
-    run.sync()
-
-    run.note("a third base refused")
-    run.set_base(third)
-    extra = run.tb(3, 4, 1, 40)
-    run.write_grants([extra.grant(1, 0)])
-    run.status()
-    assert not run.commit_only([extra.grant(1, 0)])
-    run.status()
-    run.send(0, extra.block(0, 0))
-    run.sync()
-    run.counters()
-
-    # The first base is the one the last commit did not use, so taking it
-    # again also shows that the refused commit replaced nothing.
-    run.note("a held base taken again")
-    run.set_base(first)
-    again = run.tb(3, 5, 1, 40)
-    assert run.commit([again.grant(1, 0)])
-    run.send(1, again.block(0, 0))
-    run.quiet()
-
-    run.note("third base after a release")
-    run.send(2, tbs[1].block(1, 0))
-    run.quiet()
-    run.set_base(third)
-    assert run.commit([run.fresh(extra)])
-    run.send(3, extra.block(0, 0))
-    run.quiet()
-
-    # The NACKed TB is never resent and keeps the first base until a new TB
-    # of its context is committed under the current base.
-    run.note("a NACKed TB holds its base")
-    run.send(0, tbs[0].block(1, 0, corrupt=(100, 0x04)))
-    run.quiet()
-    run.set_base(fourth)
-    last = run.tb(3, 6, 1, 40)
-    run.write_grants([last.grant(1, 0)])
-    assert not run.commit_only([last.grant(1, 0)])
-    run.status()
-
-    run.note("a new TB frees the old base")
-    run.set_base(third)
-    renewed = run.tb(3, 0, 1, 60)
-    assert run.commit([run.fresh(renewed)])
-    run.send(1, renewed.block(0, 0))
-    run.set_base(fourth)
-    assert run.commit([last.grant(1, 0)])
-    run.send(2, last.block(0, 0))
-    finish(run)
-    return run
-
-
 # ingress
 
 def ingress():
@@ -1033,9 +1027,7 @@ RUNS = {
     "entries": entries,
     "loader": loader,
     "short": short,
-    "descriptors": descriptors,
     "bases": bases,
-    "refusal": refusal,
     "ingress": ingress,
 }
 
