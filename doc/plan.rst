@@ -612,7 +612,7 @@ got a reset value, since the four-state simulation showed them unknown from
 reset until their first transfer. The write master no longer holds a burst's
 data until its address handshake. A slave may legally wait for WVALID before
 it raises AWREADY, and with such a slave the old master deadlocked. The bench
-run ``awafterw`` drives that slave.
+run ``workload`` with ``+fabric=aw_waits_for_w`` drives that slave.
 
 ``scripts/check_floorplan.py`` fails on any other die. A later RTL change
 needs a reason from a report, a review or a failing test.

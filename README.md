@@ -159,10 +159,12 @@ coverage and mutants), the flow through global placement, the early sign-off
 on the placed database and the floorplan check. It is what `.ci/run` calls.
 
 Other targets: `make model` (protocol models, outside CI), `make bench` (the
-ten testbench runs with Verilator), `make gds` (the flow to GDS, the ECO stage included),
+twelve testbench runs with Verilator), `make gds` (the flow to GDS, the ECO stage included),
 `make handoff` (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC
 and the stack derivation, each read back by `make handoff-readback`) and `make signoff`, which rebuilds the layout,
 runs `signoff run signoff/tbr.toml` and then the project's own checks with
 their fault cases: the scan shift simulation, the four-state reset check on
 RTL and netlist, the GDS layer check, the supply feed points, the SLVT share
-and the clock report. A check listed in `signoff/pending` may fail.
+and the clock report. A check listed in `signoff/pending` is open when it
+ran to its end and printed its `MISS` line; a crash or a missing input
+fails. The target fails when the sign-off or any of those checks fails.
