@@ -32,9 +32,9 @@ set_false_path -to [get_clocks lite_clk]
 # a faster cell there could break a hold path that only sign-off reads.
 set unseen {}
 foreach cell [concat \
-        [all_fanin -to [all_registers -clock lite_clk -data_pins] -flat -only_cells] \
-        [all_fanout -from [all_registers -clock lite_clk -output_pins] -flat -only_cells] \
-        [all_fanin -to [get_pins */SI] -flat -only_cells]] {
+        [get_fanin -to [all_registers -clock lite_clk -data_pins] -flat -only_cells] \
+        [get_fanout -from [all_registers -clock lite_clk -output_pins] -flat -only_cells] \
+        [get_fanin -to [get_pins */SI] -flat -only_cells]] {
     dict set unseen [get_full_name $cell] 1
 }
 puts "eco vt: [dict size $unseen] cells on lite clock or scan shift paths keep their masters"
