@@ -79,8 +79,11 @@ estimate, a Steiner tree across the macro, left 179.3 ps of setup room::
 
 Routed, the weak delay cell at the end of that wire takes 461.2 ps. The same
 pin had +152.5 ps in run signoff-17, where the multiplexer sat on the
-macro's side of the channel. The threshold stage gives no hold cell another
-master, so it could not recover these paths.
+macro's side of the channel. The threshold stage of this run's flow skipped
+only clock gates, so it did give hold cells on paths short of the setup
+margin their SLVT twins: the final path has ``endpoint_hold_263337142`` and
+``endpoint2_hold_55238943`` as ``HB1xp67_ASAP7_75t_SL``. Those swaps did not
+recover these paths.
 
 Sign-off
 --------
