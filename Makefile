@@ -331,14 +331,26 @@ $(ECO_ROUTE_DB): build/flow/eco.stamp
 $(ECO_ROUTE_DB): export STAGE_DIR := build/eco/route
 $(ECO_ROUTE_DB): export INPUT_DB := $(ECO_LITE_DB)
 
-# Threshold swap on the routed wires
+# Threshold swap on the routed wires, then its hold guard in shift mode
+ECO_VT_DB := build/eco/vt/$(DESIGN).odb
+
 build/flow/eco_vt.stamp: $(ECO_ROUTE_DB) FORCE
 	@$(STAMP) $@ $(ECO_ROUTE_DB) $(SDC_FUNC) flow/setup.tcl flow/eco_vt.tcl $(call values,$(eco_settings))
-$(ECO_DB): build/flow/eco_vt.stamp
+$(ECO_VT_DB): build/flow/eco_vt.stamp
 	$(call stage,$(OPENROAD) flow/eco_vt.tcl)
+$(ECO_VT_DB): export STAGE_DIR := build/eco/vt
+$(ECO_VT_DB): export INPUT_DB := $(ECO_ROUTE_DB)
+
+build/flow/eco_vt_shift.stamp: $(ECO_VT_DB) FORCE
+	@$(STAMP) $@ $(ECO_VT_DB) build/eco/vt/swapped.txt build/eco/vt/routed.spef $(SDC_SHIFT) flow/setup.tcl \
+	    flow/eco_vt_shift.tcl $(call values,$(eco_settings))
+$(ECO_DB): build/flow/eco_vt_shift.stamp
+	$(call stage,$(OPENROAD) flow/eco_vt_shift.tcl)
 	@cp $(STAGE_DIR)/$(DESIGN).odb $@
-$(ECO_DB): export STAGE_DIR := build/eco/vt
-$(ECO_DB): export INPUT_DB := $(ECO_ROUTE_DB)
+$(ECO_DB): export STAGE_DIR := build/eco/vt_shift
+$(ECO_DB): export INPUT_DB := $(ECO_VT_DB)
+$(ECO_DB): export ECO_VT_SWAPS := build/eco/vt/swapped.txt
+$(ECO_DB): export ECO_VT_SPEF := build/eco/vt/routed.spef
 
 # Fill, final database, DEF and netlist
 build/flow/final.stamp: $(ECO_DB) FORCE

@@ -26,18 +26,18 @@ read_spef $out/routed.spef
 set_false_path -from [get_clocks lite_clk]
 set_false_path -to [get_clocks lite_clk]
 
-# Cells that the hold guard below cannot see
-# The guard reads the functional mode at SS, TT and FF. Cells on a lite clock
-# path or on a scan shift path (into a scan input) keep their masters, since
-# a faster cell there could break a hold path that only sign-off reads.
+# Cells that the hold guards cannot see
+# The guard below reads the functional mode at SS, TT and FF, and the next
+# stage reads the scan shift mode. Cells on a lite clock path keep their
+# masters, since with several corners loaded the lite clock's latency mixes
+# them and the guards cannot judge its hold.
 set unseen {}
-foreach cell [concat \
+foreach cell [concat [all_registers -clock lite_clk] \
         [get_fanin -to [all_registers -clock lite_clk -data_pins] -flat -only_cells] \
-        [get_fanout -from [all_registers -clock lite_clk -output_pins] -flat -only_cells] \
-        [get_fanin -to [get_pins */SI] -flat -only_cells]] {
+        [get_fanout -from [all_registers -clock lite_clk -output_pins] -flat -only_cells]] {
     dict set unseen [get_full_name $cell] 1
 }
-puts "eco vt: [dict size $unseen] cells on lite clock or scan shift paths keep their masters"
+puts "eco vt: [dict size $unseen] cells on lite clock paths keep their masters"
 
 proc report_slack {file label} {
     set report [open $file a]
@@ -219,4 +219,9 @@ dict for {name master} $swapped {
     }
 }
 odb::write_db $routed $out/$::env(DESIGN).odb
+set stream [open $out/swapped.txt w]
+dict for {name master} $swapped {
+    puts $stream [list $name $master]
+}
+close $stream
 puts "eco vt: [dict size $swapped] swaps written to a fresh copy of the routed database"
