@@ -389,7 +389,8 @@ clock-report:
 	    rm -f $(CLOCK_REPORT_DIR)/clock_$$corner.rpt; \
 	    if CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner CLOCK_OUT=$(CLOCK_REPORT_DIR)/clock_$$corner.rpt \
 	            $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_$$corner.log 2>&1; then :; \
-	    elif grep -q "^clock_report: limits missed at $$corner" $(CLOCK_REPORT_DIR)/clock_$$corner.log; then \
+	    elif grep -q "^Error: clock_report.tcl, [0-9]* clock_report: limits missed at $$corner" \
+	            $(CLOCK_REPORT_DIR)/clock_$$corner.log; then \
 	        missed=1; \
 	    else \
 	        broken=1; echo "ERROR clock report at $$corner did not complete, see $(CLOCK_REPORT_DIR)/clock_$$corner.log"; \
