@@ -37,6 +37,7 @@ signoff-17 sign-off          -0.034   -0.07    +0.001 0        0     18,202  121
 signoff-18 sign-off          -0.297   -1.73    -0.004 0        0     18,470  n/a
 eco-6      final stage       -0.075   -0.44    -0.097 0        0     n/a     n/a
 eco-7      final stage       -0.068   -3.05    -0.042 0        0     n/a     n/a
+signoff-19 sign-off          -0.027   -0.27    +0.001 0        0     18,416  119,563
 ========== ================= ======== ======== ====== ======== ===== ======= ========
 
 Cells are the synthesized count for global-1, the placed standard cells,

@@ -1,5 +1,5 @@
 Run signoff-18: register copies of the tracker's fill and fold selects
-=====================================================================
+======================================================================
 
 The five setup misses of run signoff-17 ran from an entry's ``bit_was_set``
 and from the context store's ``tracker_read_valid`` to entries' data
