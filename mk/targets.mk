@@ -62,7 +62,7 @@ block = database.getChip().getBlock()
 swapped = 0
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.getType() == "CORE" and master.getName().endswith("_ASAP7_75t_L"):
+    if master.getType() == "CORE" and master.getName().endswith("_ASAP7_75t_L") and not master.getName().startswith("HB"):
         flavour = database.findMaster(master.getName()[:-1] + "SL")
         if flavour is not None and inst.swapMaster(flavour):
             swapped += 1
@@ -70,9 +70,26 @@ odb.write_db(database, sys.argv[2])
 print(f"{sys.argv[2]}: {swapped} LVT cells swapped to SLVT")
 endef
 
+define plant_hold_slvt
+import sys
+import odb
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.getName().startswith("HB") and master.getName().endswith("_ASAP7_75t_L"):
+        inst.swapMaster(database.findMaster(master.getName()[:-1] + "SL"))
+        print(f"{sys.argv[2]}: hold cell {inst.getName()} swapped to SLVT")
+        break
+odb.write_db(database, sys.argv[2])
+endef
+
 check-gds-fault: export PLANT_M8 = $(plant_m8)
 check-ir-fault: export PLANT_FEED = $(plant_feed)
 check-slvt-fault: export PLANT_SLVT = $(plant_slvt)
+check-slvt-fault: export PLANT_HOLD_SLVT = $(plant_hold_slvt)
 
 .PHONY: check-gds check-gds-fault check-ir check-ir-fault check-slvt check-slvt-fault check-targets \
     check-targets-fault
@@ -122,6 +139,10 @@ check-slvt-fault:
 	$(OPENROAD) -python $(FAULT_DIR)/plant_slvt.py $(LAYOUT_DB) $(FAULT_DIR)/slvt.odb
 	$(call expect_failure,$(call CHECK_SLVT,$(FAULT_DIR)/slvt.odb),$(FAULT_DIR)/slvt.log,SLVT,^FAIL cells: SLVT)
 	@echo "check_floorplan failed on the SLVT share, as it should"
+	@printf '%s\n' "$$PLANT_HOLD_SLVT" > $(FAULT_DIR)/plant_hold_slvt.py
+	$(OPENROAD) -python $(FAULT_DIR)/plant_hold_slvt.py $(LAYOUT_DB) $(FAULT_DIR)/hold_slvt.odb
+	$(call expect_failure,$(call CHECK_SLVT,$(FAULT_DIR)/hold_slvt.odb),$(FAULT_DIR)/hold_slvt.log,a hold cell on SLVT,^FAIL cells: hold cells)
+	@echo "check_floorplan failed on a hold cell on SLVT, as it should"
 
 check-targets: check-gds check-ir check-slvt
 check-targets-fault: check-gds-fault check-ir-fault check-slvt-fault

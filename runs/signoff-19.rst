@@ -143,7 +143,9 @@ electrical, goals``. By check:
 
 The project's checks (``make signoff-checks``) pass: scan shift, the
 four-state reset check on RTL and netlist, the GDS layers, the feed points
-and IR, the SLVT share (778 of 119,563 cells) and their fault cases, except
+and IR, the SLVT share (778 of 119,563 cells), no hold cell on SLVT (0 of
+11,121, a check added after the run and seen to fail on a copy with one hold
+cell swapped) and their fault cases, except
 the clock report, which misses its own targets (skew 118.7 ps at SS and
 101.2 ps at FF against 90, mean insertion 460.6 ps at SS against 452) and is
 listed as open. Its first pass in this run read the misses as an error,

@@ -236,17 +236,24 @@ def check_supplies(block):
 
 
 def check_slvt(block):
-    cells = slvt = 0
+    cells = slvt = hold = hold_slvt = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
             continue
         cells += 1
-        if master.getName().endswith("_ASAP7_75t_SL"):
+        name = master.getName()
+        if name.endswith("_ASAP7_75t_SL"):
             slvt += 1
+        if name.startswith("HB"):
+            hold += 1
+            if name.endswith("_ASAP7_75t_SL"):
+                hold_slvt += 1
     share = 100.0 * slvt / cells if cells else 100.0
     check(cells > 0 and share <= SLVT_SHARE,
           f"cells: SLVT {slvt} of {cells} standard cells, {share:.2f}%, at most {SLVT_SHARE:g}%")
+    # A faster hold cell undoes the hold repair that placed it.
+    check(hold > 0 and hold_slvt == 0, f"cells: hold cells on SLVT {hold_slvt} of {hold}, none allowed")
 
 
 def driver(net):

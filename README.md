@@ -55,7 +55,7 @@ is flat, so its flat timing is sign-off's own timing check.
 | Feedback latency | at most 18 cycles without contention, from the edge that takes the last beat to the first edge at which `fb_valid` is high | 18 | signoff-19, `bench` check |
 | Scan | chains of at most 400 | 64 chains of at most 307 flops; 64 of 64 shift through on the final netlist | signoff-19, `make scan-shift` |
 | Outline | 4.5:1 at 48%, fixed at RTL freeze | die 520.722 x 119.070 um, 48.36% at the floorplan | signoff-19, `check-floorplan` |
-| SLVT share | at most 32% of cells | 0.65% (778 of 119,563 standard cells) | signoff-19, `make check-slvt` |
+| SLVT share | at most 32% of cells | 0.65% (778 of 119,563 standard cells); no hold cell on SLVT (0 of 11,121) | signoff-19, `make check-slvt` |
 | Size | 100,000 cells, corrected from the first estimate of 50,000 placed instances | 97,243 cells at synthesis | signoff-19, `size` check |
 | Power | (reported) | 91.0 mW at TT on the workload test, 43.4 mW of it in the macros and 1.7 mW leakage (an estimate: typical-only macro views) | signoff-19, `power` check |
 | Sign-off functions | lock, design, bench, coverage, mutants, equivalence, gate simulation | all pass | signoff-19 |
