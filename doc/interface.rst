@@ -236,8 +236,8 @@ descriptor has been taken                    and its ACK gives a second descript
                                              base of that grant's commit. The scheduler
                                              must not send such a grant.
 A COMMIT whose BASE equals neither kept      SLVERR, and nothing changes. The COMMIT is
-base while contexts hold both                accepted once no context holds the base that
-                                             the last accepted COMMIT did not use. A TB
+base while a context holds the kept base     accepted once no context holds the base that
+that the last accepted COMMIT did not use    the last accepted COMMIT did not use. A TB
                                              that will never complete keeps holding its
                                              base until a grant starts a new TB in its
                                              context, which software can commit under the

@@ -110,8 +110,9 @@ PDU bases. The core keeps two PDU bases, and a context holds one from the
 grant that starts its TB until the report unit takes its descriptor's fields
 or a grant starts a new TB in it. An accepted commit uses the kept base equal
 to BASE, or else overwrites the other one if no context holds it. A commit
-that would need a third base is refused with SLVERR before the banks swap. A
-grant that starts a TB, or that reaches a context holding no base, stores the
+whose BASE equals neither kept base while a context holds the one that the
+last accepted commit did not use is refused with SLVERR before the banks swap.
+A grant that starts a TB, or that reaches a context holding no base, stores the
 commit's base slot in the context (bit 254). The port reads the slot with the
 context's other fields at lookup and the report unit with C, P and the
 offset, so a TB's blocks and its descriptor all use one base. The register
