@@ -304,20 +304,25 @@ Ingress rate
 The requirement is one beat per port per cycle in bursts, and the design
 falls short of it at every block size. The bench run ``ingress`` offers port
 0 blocks back to back, with the egress keeping up and the fabric always
-ready, and counts beats taken over cycles in which a beat was offered. With
-port 1 busy at the same time the figures change by at most 0.008, and the
-lowest becomes 0.079.
+ready, and counts beats taken over cycles in which a beat was offered. Each
+shape is run with port 0 alone and again with port 1 streaming the same
+shape.
 
-=============================== ====================
-Blocks offered                  Beats a cycle
-=============================== ====================
-1,056 bytes, one TB             0.986
-241 bytes, one TB               0.941
-one-block TBs of 1,053 bytes    0.985
-one-block TBs of 240 bytes      0.939
-one-block TBs of 64 bytes       0.620
-one-block TBs of 8 bytes        0.082
-=============================== ====================
+=============================== ============ ==============
+Blocks offered                  Port 0 alone Beside port 1
+=============================== ============ ==============
+1,056 bytes, one TB             0.986        0.986
+241 bytes, one TB               0.941        0.941
+one-block TBs of 1,053 bytes    0.985        0.985
+one-block TBs of 240 bytes      0.939        0.939
+one-block TBs of 64 bytes       0.620        0.612
+one-block TBs of 8 bytes        0.082        0.079
+=============================== ============ ==============
+
+These rates are the design's, in beats a cycle, and the bench fails a window
+whose rate, to three places, is below its entry. A one-block TB holds its
+port until the block's record leaves, so a cycle lost in closing a short
+block shows here (one cycle more per block takes the 8-byte rate to 0.076).
 
 The figure that the run reports is the lowest of these. The decoders deliver
 blocks of 31 beats or more for any TB of two or more blocks, so the long

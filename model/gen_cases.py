@@ -995,16 +995,22 @@ def ingress():
         return run.tb(context >> 4, context & 15, c, p, m=1, gap=0)
 
     # Blocks a port streams back to back: one TB of many blocks, or one-block
-    # TBs, each of a context not in the tracker.
-    shapes = [("1056 B blocks, one TB", 12, 1053, 1), ("241 B blocks, one TB", 48, 238, 1)]
-    shapes += [(f"{p} B one-block TBs", 1, p, 48) for p in (1053, 240, 64, 8)]
+    # TBs, each of a context not in the tracker. The last two columns are the
+    # lowest rates of the plan's table (Ingress rate), port 0 alone and beside
+    # port 1, and a window below its rate fails.
+    shapes = [("1056 B blocks, one TB", 12, 1053, 1, 0.986, 0.986),
+              ("241 B blocks, one TB", 48, 238, 1, 0.941, 0.941),
+              ("1053 B one-block TBs", 1, 1053, 48, 0.985, 0.985),
+              ("240 B one-block TBs", 1, 240, 48, 0.939, 0.939),
+              ("64 B one-block TBs", 1, 64, 48, 0.620, 0.612),
+              ("8 B one-block TBs", 1, 8, 48, 0.082, 0.079)]
     for ports in (1, 2):
-        for text, c, p, count in shapes:
+        for text, c, p, count, alone, beside in shapes:
             streams = [[fresh_tb(c, p) for _ in range(count)] for _ in range(ports)]
             run.commit([run.fresh(tb) for stream in streams for tb in stream])
             # Lookups wait while the loader runs
             run.poll(REG_STATUS, 0, STATUS_LOADER_BUSY)
-            run.ingress_start(0)
+            run.ingress_start(0, alone if ports == 1 else beside)
             for port, stream in enumerate(streams):
                 for tb in stream:
                     for index in range(c):

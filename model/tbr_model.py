@@ -566,6 +566,8 @@ RECORDS = {
     "latency": (0x55, [("report", 0, 1), ("limit", 8, 8)]),
     "wait_reset": (0x56, []),
     "ingress": (0x57, [("text", 0, 240), ("action", 240, 2), ("port", 242, 2)]),
+    # A window's start carries no text, so its lowest rate shares those bits
+    "ingress_start": (0x57, [("floor", 0, 10), ("action", 240, 2), ("port", 242, 2)]),
     "note": (0x5F, [("text", 0, 240)]),
     "end": (0x7F, []),
 }
@@ -633,8 +635,8 @@ class Scenario:
             raise ScenarioError(f"note longer than 30 bytes: {text}")
         self.emit(record, text=int.from_bytes(data.ljust(30, b"\0"), "big"), **values)
 
-    def ingress_start(self, port):
-        self.emit("ingress", action=0, port=port)
+    def ingress_start(self, port, floor):
+        self.emit("ingress_start", action=0, port=port, floor=round(floor * 1000))
 
     def ingress_stop(self, text):
         self.note(text, "ingress", action=1)

@@ -484,6 +484,7 @@ module tbr_tb;
   longint ingress_taken = 0;
   real    ingress_lowest = 0.0;
   int     ingress_windows = 0;
+  int     ingress_floor = 0;
 
   function automatic bit ports_idle();
     for (int p = 0; p < 4; p++)
@@ -1509,6 +1510,7 @@ module tbr_tb;
               fail("ingress window", "the fabric is not always ready, so the ring may fill");
             ingress_active = 1'b1;
             ingress_port = int'(record[243:242]);
+            ingress_floor = int'(record[9:0]);
             ingress_offered = 0;
             ingress_taken = 0;
           end
@@ -1521,6 +1523,10 @@ module tbr_tb;
               ingress_windows++;
               $display("NOTE [%s] ingress on port %0d, %s: %0d beats in %0d cycles offered, %0.3f a cycle", test_name,
                        ingress_port, text, ingress_taken, ingress_offered, ingress_rate);
+              // Compared to three places, as the plan gives the rates
+              if (2000 * ingress_taken < (2 * longint'(ingress_floor) - 1) * ingress_offered)
+                fail("ingress rate", $sformatf("port %0d, %s: %0.3f a cycle, below the %0.3f of the plan", ingress_port, text,
+                                               ingress_rate, real'(ingress_floor) / 1000.0));
             end
           end
           default: begin
