@@ -322,7 +322,7 @@ one-block TBs of 8 bytes        0.082        0.079
 These rates are the design's, in beats a cycle, and the bench fails a window
 whose rate, to three places, is below its entry. A one-block TB holds its
 port until the block's record leaves, so a cycle lost in closing a short
-block shows here (one cycle more per block takes the 8-byte rate to 0.076).
+block shows in the 64-byte and 8-byte rows.
 
 The figure that the run reports is the lowest of these. The decoders deliver
 blocks of 31 beats or more for any TB of two or more blocks, so the long
