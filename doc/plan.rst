@@ -266,7 +266,7 @@ alone, which is the whole bound. The testbench's figure
 
 Contention is outside the bound. It comes from an eviction, the grant loader,
 a full feedback queue, or blocks of several ports that need entries at the
-same time. Those blocks queue for the single allocator, which serves one miss
+same time. Those blocks wait for the single allocator, which serves one miss
 every 4 cycles, so each miss served ahead costs a block 4 cycles. Four
 one-beat blocks of one-block TBs not in the tracker, with their last beats in
 one cycle, get their feedback after 18, 22, 26 and 30 cycles.
@@ -302,29 +302,53 @@ Ingress rate
 ~~~~~~~~~~~~
 
 The requirement is one beat per port per cycle in bursts, and the design
-falls short of it at every block size. The bench run ``ingress`` offers port
-0 blocks back to back, with the egress keeping up and the fabric always
-ready, and counts beats taken over cycles in which a beat was offered. Each
-shape is run with port 0 alone and again with port 1 streaming the same
-shape.
+falls short of it at every block size. The table gives the rate that a port
+sustains with blocks offered back to back, counted as beats taken over cycles
+in which a beat was offered, once the pattern of block times repeats. The
+egress keeps up, the fabric, descriptor and feedback ports are always ready,
+every TB's context is out of the tracker and one COMMIT grants them all. In
+the first column port 0 streams alone. In the second, ports 0 and 1 stream
+the same shape and the entry is port 0's lowest rate over the cycle in which
+port 1 starts. The first blocks of a burst are taken faster than the rest, so
+a burst of any length does at least as well as its entry. The rates are
+rounded to three places, and the parentheses give the beats and cycles of one
+repeat. The figures are from run ingress-1.
 
-=============================== ============ ==============
-Blocks offered                  Port 0 alone Beside port 1
-=============================== ============ ==============
-1,056 bytes, one TB             0.986        0.986
-241 bytes, one TB               0.941        0.941
-one-block TBs of 1,053 bytes    0.985        0.985
-one-block TBs of 240 bytes      0.939        0.939
-one-block TBs of 64 bytes       0.620        0.612
-one-block TBs of 8 bytes        0.082        0.079
-=============================== ============ ==============
+=============================== ================== ==================
+Blocks offered                  Port 0 alone       Beside port 1
+=============================== ================== ==================
+1,056 bytes, one TB             0.985 (132 in 134) 0.985 (132 in 134)
+241 bytes, one TB               0.939 (31 in 33)   0.939 (31 in 33)
+one-block TBs of 1,053 bytes    0.985 (132 in 134) 0.985 (132 in 134)
+one-block TBs of 240 bytes      0.938 (30 in 32)   0.938 (30 in 32)
+one-block TBs of 64 bytes       0.615 (8 in 13)    0.556 (40 in 72)
+one-block TBs of 8 bytes        0.077 (1 in 13)    0.076 (5 in 66)
+=============================== ================== ==================
 
-These rates are the design's, in beats a cycle, and the bench fails a window
-whose rate, to three places, is below its entry. A one-block TB holds its
-port until the block's record leaves, so a cycle lost in closing a short
-block shows in the 64-byte and 8-byte rows.
+A port starts a block only from its idle state, so back-to-back blocks lose
+two cycles each. A one-block TB also holds its port until its own lookup is
+answered and its record leaves, which takes 13 cycles for a block of 8 or 64
+bytes. Beside port 1, the two ports' misses meet at the single allocator.
+With 8-byte blocks every fifth block then waits a cycle more. With 64-byte
+blocks, a port 1 that starts 8 or 21 cycles before or after port 0 settles
+into five blocks in 72 cycles, and every other start keeps 13 cycles a block.
 
-The figure that the run reports is the lowest of these. The decoders deliver
+With all four ports streaming, blocks of 240 bytes or more share the
+egress's one write beat a cycle, and every port settles near 0.49 beats a
+cycle (0.494 with 1,056-byte blocks and 0.492 with 241-byte blocks). With
+one-block TBs of 64 or 8 bytes the slowest port's rate is zero. A miss that
+finds the allocator busy is dropped and its port's lookup is arbitrated
+again, and three streaming ports keep the allocator busy whenever the fourth
+port's miss reaches it. Each of the three takes a block every 18 cycles
+(0.444 and 0.056 beats a cycle), and the fourth takes none until one of them
+stops.
+
+The bench run ``ingress`` measures windows of 12 to 48 blocks, port 0 alone
+and beside a port 1 that starts in the same cycle, and fails a window whose
+rate, to three places, is below the entry for its shape. The windows come
+out at or above their entries because their first blocks are faster, and the
+figure that the run reports is its lowest window. A cycle lost in closing a
+short block shows in the 64-byte and 8-byte rows. The decoders deliver
 blocks of 31 beats or more for any TB of two or more blocks, so the long
 cases are the common ones.
 

@@ -996,14 +996,14 @@ def ingress():
 
     # Blocks a port streams back to back: one TB of many blocks, or one-block
     # TBs, each of a context not in the tracker. The last two columns are the
-    # lowest rates of the plan's table (Ingress rate), port 0 alone and beside
-    # port 1, and a window below its rate fails.
-    shapes = [("1056 B blocks, one TB", 12, 1053, 1, 0.986, 0.986),
-              ("241 B blocks, one TB", 48, 238, 1, 0.941, 0.941),
+    # sustained rates of the plan's table (Ingress rate), port 0 alone and
+    # beside port 1, and a window below its rate fails.
+    shapes = [("1056 B blocks, one TB", 12, 1053, 1, 0.985, 0.985),
+              ("241 B blocks, one TB", 48, 238, 1, 0.939, 0.939),
               ("1053 B one-block TBs", 1, 1053, 48, 0.985, 0.985),
-              ("240 B one-block TBs", 1, 240, 48, 0.939, 0.939),
-              ("64 B one-block TBs", 1, 64, 48, 0.620, 0.612),
-              ("8 B one-block TBs", 1, 8, 48, 0.082, 0.079)]
+              ("240 B one-block TBs", 1, 240, 48, 0.938, 0.938),
+              ("64 B one-block TBs", 1, 64, 48, 0.615, 0.556),
+              ("8 B one-block TBs", 1, 8, 48, 0.077, 0.076)]
     for ports in (1, 2):
         for text, c, p, count, alone, beside in shapes:
             streams = [[fresh_tb(c, p) for _ in range(count)] for _ in range(ports)]
